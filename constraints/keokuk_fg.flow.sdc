@@ -21,3 +21,18 @@ set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold  4 -from [get_ports scan_en] -to [get_clocks clk]
 set_max_delay 2500 -from [get_ports scan_en] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Reset inputs
+# ----------------------------------------------------------------------------
+
+# The functional constraints give rst_n and ring_rst_n no hold check, since
+# each enters a synchronizer. Shift mode bypasses both synchronizers and times
+# the resets as ordinary inputs from the mean clock arrival, hold included, so
+# the flow times their hold in that way too and repairs it. Run T05 missed it
+# by 85.1 ps at SS in shift mode, where the flow had left it untimed.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+unset_input_delay -min -clock clk      [get_ports rst_n]
+unset_input_delay -min -clock ring_clk [get_ports ring_rst_n]
+set_input_delay {*}[at_mean_arrival clk]      -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]

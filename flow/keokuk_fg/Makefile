@@ -30,7 +30,8 @@ clean:
 
 # The ECO repairs 5_route.odb of the base variant into 5_4_eco.odb. Finish
 # runs in a variant of its own whose 5_route is that result, so the base
-# stages stay as they are. Options go on the command line, for example
+# stages stay as they are. Ahead of finish, the grid via that leaves its M6
+# strap is replaced (grid_vias.tcl). Options go on the command line, for example
 # make eco ECO_HOLD_MARGIN=20.
 ECO_VARIANT  ?= eco
 BASE_RESULTS  = $(WORK_HOME)/results/asap7/keokuk_fg/base
@@ -42,6 +43,8 @@ eco:
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 	cp $(BASE_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
+	GRID_VIAS_DB=$(ECO_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
+	  $(PROJECT_ROOT)/flow/keokuk_fg/grid_vias.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
 # ----------------------------------------------------------------------------

@@ -99,6 +99,13 @@ export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export REPAIR_SDC_FILE        = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
 
+# Repair margins against the routed wires. In run T05 the routed top missed
+# setup by 16.4 ps at SS and 518 pins exceeded the 320 ps slew limit, where
+# repair on the global route's estimate had left none, so repair after the
+# tree and after global route aims 15 ps and 20% inside the limits.
+export SETUP_SLACK_MARGIN     = 15
+export SLEW_MARGIN            = 20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -115,8 +122,11 @@ export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/detail_route_layers.tcl
 # extracted wires. Its margins cover the difference between repair, which
 # sees the new nets unrouted, and the extraction after routing.
 export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/eco_setup.tcl
+# A hold margin of 20 ps put 1,170 endpoints of the routed top under repair
+# in run T06, for about 1,190 buffers, where hold at FF already stood at
+# +7.5 ps before the ECO, so it aims at 5 ps.
 export ECO_SETUP_MARGIN   = 10
-export ECO_HOLD_MARGIN    = 20
+export ECO_HOLD_MARGIN    = 5
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -4,16 +4,6 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Reset inputs
-# ----------------------------------------------------------------------------
-
-# The functional SDC gives rst_n and ring_rst_n no hold check, since each
-# enters a synchronizer. Shift mode times them as ordinary inputs from 0 ps,
-# and with scan_mode at 1 the reset tree reads rst_n directly, so their hold
-# checks are restored for this repair.
-unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
-
-# ----------------------------------------------------------------------------
 # Clock leaf nets
 # ----------------------------------------------------------------------------
 

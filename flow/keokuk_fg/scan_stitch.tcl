@@ -192,6 +192,33 @@ dict for {chain order} $chain_order {
 }
 
 # ----------------------------------------------------------------------------
+# Output buffers
+# ----------------------------------------------------------------------------
+
+# The flow buffers every port at the floorplan, but scan_out is held at 0 in
+# the flow's functional constraints and buffer_ports leaves such outputs out.
+# Sign-off found all of them driven straight from logic (run T05), so each
+# scan_out gets a buffer at its pin here, as each scan_in has.
+set buffered 0
+for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {incr chain} {
+  set logic_net [$port getNet]
+  set driver ""
+  foreach iterm [$logic_net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+  }
+  if {$driver ne "" && [string match BUF* [$driver getName]]} continue
+  $port disconnect
+  set port_net [odb::dbNet_create $block "scan_output_port$chain"]
+  $port connect $port_net
+  lassign [centre [$port getBBox]] x y
+  set cell [add_cell $buffer "scan_output_buffer$chain" [list [$core_box xMin] $y]]
+  [$cell findITerm A] connect $logic_net
+  [$cell findITerm Y] connect $port_net
+  incr buffered
+}
+utl::info FLW 960 "Scan: $buffered scan_out ports buffered"
+
+# ----------------------------------------------------------------------------
 # Chain file
 # ----------------------------------------------------------------------------
 
