@@ -10,6 +10,7 @@ SIGNOFF ?= signoff
 
 PARTITION_RESULTS = build/bank_partition/results/asap7/bank_partition/base
 TOP_RESULTS       = build/keokuk_fg/results/asap7/keokuk_fg/base
+TOP_ECO_RESULTS   = build/keokuk_fg/results/asap7/keokuk_fg/eco
 EARLY_VIEWS       = $(ROOT)/build/bank_partition/early_views
 
 .PHONY: check cases fourstate function partition_place top_synth top_place \
@@ -93,10 +94,10 @@ top_signoff: stamps_restore
 	scripts/run_checks.sh \
 	  "top_signoff=$(SIGNOFF) run signoff/keokuk_fg.toml -j $(JOBS) --out build/signoff/keokuk_fg" \
 	  "top_flat=$(MAKE) flat" \
-	  "top_bus_plan=openroad -python -no_init -no_splash -exit scripts/bus_plan.py --flat build/flat $(TOP_RESULTS)/6_final.odb" \
+	  "top_bus_plan=openroad -python -no_init -no_splash -exit scripts/bus_plan.py --flat build/flat $(TOP_ECO_RESULTS)/6_final.odb" \
 	  "top_scan_shift=python3 scripts/scan_shift_sim.py $(TOP_FINAL)/keokuk_fg.v $(TOP_FINAL)/keokuk_fg_scan_chains.txt --netlist $(PARTITION_VIEWS)/bank_partition.v $(TOP_SCAN_BLOCKS) --clock clk --clock ring_clk --enable scan_en --enable scan_mode --tie rst_n=1 --tie ring_rst_n=1 --work build/scan_sim/top_final" \
-	  "top_slvt=openroad -python -no_init -exit scripts/slvt_share.py $(TOP_RESULTS)/6_final.odb" \
-	  "top_floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(TOP_RESULTS)/6_final.odb --config flow/keokuk_fg/config.mk --scan"
+	  "top_slvt=openroad -python -no_init -exit scripts/slvt_share.py $(TOP_ECO_RESULTS)/6_final.odb" \
+	  "top_floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(TOP_ECO_RESULTS)/6_final.odb --config flow/keokuk_fg/config.mk --scan"
 	$(MAKE) stamps_record
 
 signoff: partition_signoff top_signoff

@@ -37,8 +37,18 @@ ECO_VARIANT  ?= eco
 BASE_RESULTS  = $(WORK_HOME)/results/asap7/keokuk_fg/base
 ECO_RESULTS   = $(WORK_HOME)/results/asap7/keokuk_fg/$(ECO_VARIANT)
 
+ECO_FINAL     = $(ECO_RESULTS)/6_final.odb
+ECO_INPUTS    = $(BASE_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/common/eco.tcl \
+                $(PROJECT_ROOT)/flow/keokuk_fg/eco_setup.tcl $(PROJECT_ROOT)/flow/keokuk_fg/grid_vias.tcl
+
+# The base flow is brought up to date through routing first; the ECO then
+# reruns only when its input database or one of its scripts is newer.
 .PHONY: eco
 eco:
+	$(ORFS) route
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(ECO_FINAL)
+
+$(ECO_FINAL): $(ECO_INPUTS)
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
@@ -51,15 +61,16 @@ eco:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One corner a session, each with the partition's view of that corner. The
+# The views are those of the ECO's result, the top that is signed off. One
+# corner a session, each with the partition's view of that corner. The
 # netlist and parasitics here are what flat timing and the bus-plan check read.
 FINAL_DIR      := $(WORK_HOME)/final
-FINAL_RESULTS  := $(WORK_HOME)/results/asap7/keokuk_fg/$(or $(FLOW_VARIANT),base)
+FINAL_RESULTS  := $(ECO_RESULTS)
 PARTITION_LIB   = $(or $(PARTITION_VIEWS),$(PROJECT_ROOT)/build/bank_partition/views)/bank_partition
-VIEW_RUN        = $(ORFS) run VIEWS_DIR=$(FINAL_DIR)
+VIEW_RUN        = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run VIEWS_DIR=$(FINAL_DIR)
 
 .PHONY: views
-views: final
+views: eco
 	mkdir -p $(FINAL_DIR)
 	$(VIEW_RUN) VIEW_CORNER=SS VIEW_LIBS_SS=$(PARTITION_LIB)_slow.lib \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_SS
