@@ -199,17 +199,24 @@ dict for {chain order} $chain_order {
 # the flow's functional constraints and buffer_ports leaves such outputs out.
 # Sign-off found all of them driven straight from logic (run T05), so each
 # scan_out gets a buffer at its pin here, as each scan_in has.
+# The port keeps its net, whose name is the port's, and the logic moves to
+# a net of its own, so that the netlist written from the database reads the
+# port as the buffer's output.
 set buffered 0
 for {set chain 0} {[set port [$block findBTerm "scan_out\[$chain\]"]] ne "NULL"} {incr chain} {
-  set logic_net [$port getNet]
-  set driver ""
-  foreach iterm [$logic_net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+  set port_net [$port getNet]
+  set drivers  {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend drivers $iterm }
   }
-  if {$driver ne "" && [string match BUF* [$driver getName]]} continue
-  $port disconnect
-  set port_net [odb::dbNet_create $block "scan_output_port$chain"]
-  $port connect $port_net
+  if {[llength $drivers] != 1} {
+    utl::error FLW 972 "scan_out\[$chain\] has [llength $drivers] drivers, expected one"
+  }
+  set driver [lindex $drivers 0]
+  if {[string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set logic_net [odb::dbNet_create $block "scan_output_logic$chain"]
+  $driver disconnect
+  $driver connect $logic_net
   lassign [centre [$port getBBox]] x y
   set cell [add_cell $buffer "scan_output_buffer$chain" [list [$core_box xMin] $y]]
   [$cell findITerm A] connect $logic_net
