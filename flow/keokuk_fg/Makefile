@@ -31,8 +31,10 @@ clean:
 # The ECO repairs 5_route.odb of the base variant into 5_4_eco.odb. Finish
 # runs in a variant of its own whose 5_route is that result, so the base
 # stages stay as they are. Ahead of finish, the grid via that leaves its M6
-# strap is replaced (grid_vias.tcl) and the scan_out port nets take their
-# ports' names (port_nets.tcl). Options go on the command line, for example
+# strap is replaced (grid_vias.tcl), the scan_out port nets take their
+# ports' names (port_nets.tcl), and hold misses that the ECO left on scan
+# links are mended by a slower flavour of the launching register
+# (vt_hold.tcl). Options go on the command line, for example
 # make eco ECO_HOLD_MARGIN=20.
 ECO_VARIANT  ?= eco
 BASE_RESULTS  = $(WORK_HOME)/results/asap7/keokuk_fg/base
@@ -41,7 +43,7 @@ ECO_RESULTS   = $(WORK_HOME)/results/asap7/keokuk_fg/$(ECO_VARIANT)
 ECO_FINAL     = $(ECO_RESULTS)/6_final.odb
 ECO_INPUTS    = $(BASE_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/common/eco.tcl \
                 $(PROJECT_ROOT)/flow/keokuk_fg/eco_setup.tcl $(PROJECT_ROOT)/flow/keokuk_fg/grid_vias.tcl \
-                $(PROJECT_ROOT)/flow/keokuk_fg/port_nets.tcl
+                $(PROJECT_ROOT)/flow/keokuk_fg/port_nets.tcl $(PROJECT_ROOT)/flow/keokuk_fg/vt_hold.tcl
 
 # The base flow is brought up to date through routing first; the ECO then
 # reruns only when its input database or one of its scripts is newer.
@@ -59,6 +61,8 @@ $(ECO_FINAL): $(ECO_INPUTS)
 	  $(PROJECT_ROOT)/flow/keokuk_fg/grid_vias.tcl
 	PORT_NETS_DB=$(ECO_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
 	  $(PROJECT_ROOT)/flow/keokuk_fg/port_nets.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/keokuk_fg/vt_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_5_vt_hold
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
 # ----------------------------------------------------------------------------
