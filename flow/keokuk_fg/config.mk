@@ -80,9 +80,12 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.60
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
-# The top's own chains are stitched once the cells have their places and
-# before they are legalized, so that repair sees the scan wires.
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+# The broadcast middle station is held at the middle of the strip through
+# global placement. The top's own chains are stitched once the cells have
+# their places and before they are legalized, so that repair sees the scan
+# wires.
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/station_anchor.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -149,7 +152,8 @@ $(TOP_RESULTS)/2_1_floorplan.odb:         $(POST_FLOORPLAN_TCL) $(TOP_FLOW)/pin_
                                           $(COMMON_FLOW)/settings.mk
 $(TOP_RESULTS)/2_2_floorplan_macro.odb:   $(POST_MACRO_PLACE_TCL)
 $(TOP_RESULTS)/3_3_place_gp.odb:          $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
-$(TOP_RESULTS)/3_3_place_gp.odb:          $(POST_GLOBAL_PLACE_TCL)
+$(TOP_RESULTS)/3_3_place_gp.odb:          $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) \
+                                          $(TOP_FLOW)/scan_stitch.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb:          $(POST_DETAIL_PLACE_TCL)
 $(TOP_RESULTS)/4_1_cts.odb:               $(PRE_CTS_TCL) $(POST_CTS_TCL) $(COMMON_FLOW)/slvt_limit.tcl
 $(TOP_RESULTS)/5_1_grt.odb:               $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)

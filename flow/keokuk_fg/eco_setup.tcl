@@ -15,7 +15,8 @@
 # after the leaf instead brought the clock pins to 63.0 ps and made two port
 # registers of u_load_dist 57 ps late against the 47 ps allowed. Slews are
 # in ps.
-set slew_limit 58.0
+set slew_limit    58.0
+set cluster_reach 40.0
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set split 0
@@ -35,28 +36,50 @@ foreach net [get_nets -hierarchical clknet_leaf_*] {
   if {$driver eq "" || [[$driver findITerm A] getNet] eq "NULL"} {
     utl::error FLW 1124 "clock leaf [get_full_name $net] has no buffer with a driven input"
   }
-  set sum_x 0
-  set sum_y 0
+  # Far sinks within cluster_reach of one another share a buffer: in run
+  # T06 one buffer at the centre of two clusters 180 um apart left four
+  # clock pins at 64.3 ps at TT.
+  set clusters {}
   foreach iterm $far {
     lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+    set joined {}
+    set rest {}
+    foreach cluster $clusters {
+      set near 0
+      foreach member $cluster {
+        lassign $member other ox oy
+        if {abs($ox - $x) + abs($oy - $y) <= $cluster_reach * $dbu} { set near 1; break }
+      }
+      if {$near} { lappend joined {*}$cluster } else { lappend rest $cluster }
+    }
+    lappend joined [list $iterm $x $y]
+    set clusters [concat $rest [list $joined]]
   }
-  set master  [$driver getMaster]
-  set sibling [odb::dbInst_create $block $master clock_split_$split]
-  $sibling setLocation [expr {round($sum_x / double([llength $far]) - [$master getWidth] / 2.0)}] \
-    [expr {round($sum_y / double([llength $far]))}]
-  $sibling setPlacementStatus PLACED
-  [$sibling findITerm A] connect [[$driver findITerm A] getNet]
-  set sibling_net [odb::dbNet_create $block clock_split_${split}_net]
-  $sibling_net setSigType CLOCK
-  [$sibling findITerm Y] connect $sibling_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $sibling_net
+  set master [$driver getMaster]
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach member $cluster {
+      lassign $member iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set sibling [odb::dbInst_create $block $master clock_split_$split]
+    $sibling setLocation [expr {round($sum_x / double([llength $cluster]) - [$master getWidth] / 2.0)}] \
+      [expr {round($sum_y / double([llength $cluster]))}]
+    $sibling setPlacementStatus PLACED
+    [$sibling findITerm A] connect [[$driver findITerm A] getNet]
+    set sibling_net [odb::dbNet_create $block clock_split_${split}_net]
+    $sibling_net setSigType CLOCK
+    [$sibling findITerm Y] connect $sibling_net
+    foreach member $cluster {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $sibling_net
+    }
+    utl::info FLW 1120 "Clock leaf [get_full_name $net]: [llength $cluster] far sinks on a second [$master getName] beside its own"
+    incr split
   }
-  utl::info FLW 1120 "Clock leaf [get_full_name $net]: [llength $far] far sinks on a second [$master getName] beside its own"
-  incr split
 }
 global_connect
 

@@ -20,3 +20,40 @@ set_global_routing_layer_adjustment M8 1.0
 # 25% reserve left M7 three tracks against four wires. M7 has no pins and no
 # vias over a partition but at its edges, so it keeps no reserve.
 set_global_routing_layer_adjustment M7 0.0
+
+# Column channels
+# In run T06 the wires from the strip to the south-row partitions went down
+# the column channels on M3 and M5 (u_part7/bcast_data[91]: 127 um of M3,
+# 460 ps of slew at SS), where no row can take a repeater; the bus plan has
+# them on M7 over the north row. Each channel between two north-row
+# partitions, from the south row's north edge to the strip, keeps a tenth of
+# its M3 and M5. In run T07 that moved those wires to M7 with no overflow,
+# and setup at global route went from -22.0 to +7.3 ps at SS.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set north_row {}
+set south_row_north {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bank_partition"} continue
+  set box [$inst getBBox]
+  if {[regexp {u_part[0-3]$} [$inst getName]]} {
+    lappend north_row [list [$box xMin] [$box xMax] [$box yMax]]
+  } else {
+    lappend south_row_north [$box yMax]
+  }
+}
+if {[llength $north_row] != 4 || [llength $south_row_north] != 4} {
+  utl::error FLW 1130 "expected four partitions in each row"
+}
+set north_row    [lsort -integer -index 0 $north_row]
+set channel_low  [tcl::mathfunc::max {*}$south_row_north]
+set channel_high [tcl::mathfunc::max {*}[lmap entry $north_row {lindex $entry 2}]]
+for {set column 0} {$column < 3} {incr column} {
+  set west [lindex $north_row $column 1]
+  set east [lindex $north_row [expr {$column + 1}] 0]
+  set region [lmap value [list $west $channel_low $east $channel_high] {expr {$value / double($dbu)}}]
+  foreach layer {M3 M5} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.9
+  }
+  utl::info FLW 1131 "Column channel $column: M3 and M5 at 0.1 over $region"
+}
