@@ -75,7 +75,8 @@ partition_signoff: stamps_restore
 	  "partition_signoff=$(SIGNOFF) run signoff/bank_partition.toml -j $(JOBS) --out build/signoff/bank_partition" \
 	  "partition_scan_shift=python3 scripts/scan_shift_sim.py $(PARTITION_VIEWS)/bank_partition.v $(PARTITION_VIEWS)/bank_partition_scan_chains.txt --tie rst_n=1" \
 	  "partition_slvt=openroad -python -no_init -exit scripts/slvt_share.py $(PARTITION_RESULTS)/6_final.odb" \
-	  "partition_floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(PARTITION_RESULTS)/6_final.odb --config flow/bank_partition/config.mk --util-min 55.5 --util-max 57 --scan"
+	  "partition_floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(PARTITION_RESULTS)/6_final.odb --config flow/bank_partition/config.mk --util-min 55.5 --util-max 57 --scan" \
+	  "partition_wire_density=openroad -python -no_init -exit scripts/wire_density.py $(PARTITION_RESULTS)/3_place.odb --png build/checks/partition_wire_density.png"
 	$(MAKE) stamps_record
 
 # Flat timing of both levels, on the final top's netlist and parasitics
@@ -97,7 +98,8 @@ top_signoff: stamps_restore
 	  "top_bus_plan=openroad -python -no_init -no_splash -exit scripts/bus_plan.py --flat build/flat $(TOP_ECO_RESULTS)/6_final.odb" \
 	  "top_scan_shift=python3 scripts/scan_shift_sim.py $(TOP_FINAL)/keokuk_fg.v $(TOP_FINAL)/keokuk_fg_scan_chains.txt --netlist $(PARTITION_VIEWS)/bank_partition.v $(TOP_SCAN_BLOCKS) --clock clk --clock ring_clk --enable scan_en --enable scan_mode --tie rst_n=1 --tie ring_rst_n=1 --work build/scan_sim/top_final" \
 	  "top_slvt=openroad -python -no_init -exit scripts/slvt_share.py $(TOP_ECO_RESULTS)/6_final.odb" \
-	  "top_floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(TOP_ECO_RESULTS)/6_final.odb --config flow/keokuk_fg/config.mk --scan"
+	  "top_floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(TOP_ECO_RESULTS)/6_final.odb --config flow/keokuk_fg/config.mk --scan" \
+	  "top_wire_density=openroad -python -no_init -exit scripts/wire_density.py $(TOP_RESULTS)/3_place.odb --png build/checks/top_wire_density.png"
 	$(MAKE) stamps_record
 
 signoff: partition_signoff top_signoff

@@ -80,10 +80,14 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.60
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
-# The broadcast middle station is held at the middle of the strip through
-# global placement. The top's own chains are stitched once the cells have
-# their places and before they are legalized, so that repair sees the scan
-# wires.
+# Stations of the long buses named in STATION_ANCHORS are held at their
+# places in the strip through global placement (station_anchor.tcl). With
+# the middle station alone held (run T08), setup after the tree missed by
+# 61.1 ps at SS, on pair sums that the placer had drawn 250 um from their
+# column stations; with all five held (run T09) it met by 15.7 ps.
+# The top's own chains are stitched once the cells have their places and
+# before they are legalized, so that repair sees the scan wires.
+export STATION_ANCHORS       = launch middle pair0 pair1 final
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/station_anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 

@@ -3,17 +3,12 @@
 # Releases the held station registers, then stitches the top's scan chains
 # ============================================================================
 
-# station_anchor.tcl held the broadcast middle station FIRM through global
-# placement; detailed placement may now move its registers to legal sites.
-set block [ord::get_db_block]
-set released 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_bcast_station/bcast_(data|valid)\M} $name] && [$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-    incr released
-  }
+# station_anchor.tcl held the station registers FIRM through global
+# placement in this session; detailed placement may now move them to legal
+# sites.
+foreach inst $::station_anchored {
+  $inst setPlacementStatus PLACED
 }
-utl::info FLW 1143 "Released $released station registers"
+utl::info FLW 1143 "Released [llength $::station_anchored] station registers"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -1,6 +1,6 @@
 # ============================================================================
 # station_anchor.tcl
-# Holds the broadcast middle station at the middle of the strip
+# Holds pipeline stations of the long buses at their places in the strip
 # ============================================================================
 
 # The bus plan puts the middle station of the weight broadcast at the middle
@@ -8,78 +8,134 @@
 # 360 um. Left to itself the global placer drew it toward the launch
 # register at the strip's west end (median x 88.7 um in runs T04 and T06),
 # which made the hop to u_part7 some 200 um longer: flat timing in run T06
-# missed setup there by 49.2 ps at SS. Its registers are therefore held,
-# FIRM, on a grid of rows and sites in a box at the middle of the strip
-# through global placement (global_place_post.tcl releases them), and
-# detailed placement legalizes them from there. The box is set in um.
+# missed setup there by 49.2 ps at SS. The pair stations of the reduction
+# belong over the channel between their two columns and the final adder at
+# the middle; in run T06 the placer drew all three toward the force port at
+# the west end (medians 216.6, 268.5 and 206.8 um against 146.0, 436.3 and
+# 291.2 um).
+#
+# The launch register of the broadcast belongs over column 0, at the west
+# end of the strip; held only at the middle station, run T08 drew it to the
+# middle as well (median x 281.4 um after the tree).
+#
+# The registers of each station named in STATION_ANCHORS (launch, middle,
+# pair0, pair1, final; default all five) are held FIRM on a grid of rows
+# and sites in a box of the strip through global placement;
+# global_place_post.tcl releases them, and detailed placement legalizes
+# them from there. Sizes are in um; a box's rise is its height above the
+# strip's south edge.
 set box_width  36.0
 set box_height 18.0
-set box_rise   4.0
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
 
-set registers {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_bcast_station/bcast_(data|valid)\M} $name] && [[$inst getMaster] isSequential]} {
-    lappend registers $inst
-  }
-}
-if {[llength $registers] == 0} {
-  utl::error FLW 1140 "no register of the broadcast middle station found"
-}
-set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
-
-# Strip: above the north row of partitions
+# Strip and the north-row columns
 set strip_south 0
+set north_row {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bank_partition"} {
-    set strip_south [expr {max($strip_south, [[$inst getBBox] yMax])}]
+  if {[[$inst getMaster] getName] ne "bank_partition"} continue
+  set box [$inst getBBox]
+  set strip_south [expr {max($strip_south, [$box yMax])}]
+  if {[regexp {u_part[0-3]$} [$inst getName]]} {
+    lappend north_row [list [$box xMin] [$box xMax]]
   }
 }
-set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-set x_low  [expr {$middle - round($box_width * $dbu / 2)}]
-set y_low  [expr {$strip_south + round($box_rise * $dbu)}]
-set y_high [expr {$y_low + round($box_height * $dbu)}]
+if {[llength $north_row] != 4} {
+  utl::error FLW 1144 "expected four partitions in the north row"
+}
+set north_row [lsort -integer -index 0 $north_row]
+set middle    [expr {([$die xMin] + [$die xMax]) / 2}]
+proc pair_channel {pair} {
+  upvar north_row north_row
+  return [expr {([lindex $north_row [expr {2 * $pair}] 1] + [lindex $north_row [expr {2 * $pair + 1}] 0]) / 2}]
+}
 
-# Rows of the box, and a site pitch shared by every row
-set rows {}
+# Station: register name pattern, pair number (or -1), centre x in DBU and
+# rise in um. Pair p holds pair_sum bits 99p to 99p + 98 (first capture)
+# with its parity and valid (second capture, the pair's number).
+set pair_pattern {^u_reduction/pair_(?:sum\[(\d+)\]|(?:parity|valid)\[(\d+)\])}
+set stations [dict create \
+  launch [list {^u_weight_unit/(?:u_axis_[xyz]/weight|launch_[xyz]0|launch_valid)\M} -1 \
+               [expr {([lindex $north_row 0 0] + [lindex $north_row 0 1]) / 2}] 4.0] \
+  middle [list {^u_bcast_station/bcast_(?:data|valid)\M} -1 $middle 4.0] \
+  pair0  [list $pair_pattern 0 [pair_channel 0] 4.0] \
+  pair1  [list $pair_pattern 1 [pair_channel 1] 4.0] \
+  final  [list {^u_reduction/(?:sum\[\d+\]|sum_parity\M|sum_valid\M)} -1 $middle 26.0]]
+
+# The held registers, for global_place_post.tcl in the same session
+set ::station_anchored {}
+
+set anchors [expr {[info exists ::env(STATION_ANCHORS)] ? $::env(STATION_ANCHORS) : "launch middle pair0 pair1 final"}]
+
+# Rows by their south edge, with their origin, site width and orientation
+set all_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $y_low && [$box yMax] <= $y_high && [$box xMin] <= $x_low} {
-    lappend rows [list [$box yMin] [$box xMin] [[$row getSite] getWidth] [$row getOrient]]
+  lappend all_rows [list [$box yMin] [$box xMin] [[$row getSite] getWidth] [$row getOrient] [$box xMax]]
+}
+set all_rows [lsort -integer -index 0 -unique $all_rows]
+
+foreach station $anchors {
+  if {![dict exists $stations $station]} {
+    utl::error FLW 1145 "unknown station $station in STATION_ANCHORS (launch, middle, pair0, pair1, final)"
   }
-}
-set rows [lsort -integer -index 0 -unique $rows]
-if {[llength $rows] < 2} {
-  utl::error FLW 1141 "the strip has no rows in the station box"
-}
+  lassign [dict get $stations $station] pattern pair centre rise
 
-# Registers stand about equally far apart in x and y: every stride-th row
-set count  [llength $registers]
-set row_height [expr {[lindex $rows 1 0] - [lindex $rows 0 0]}]
-set spacing [expr {sqrt($box_width * $box_height / $count) * $dbu}]
-set stride [expr {max(1, int(round($spacing / $row_height)))}]
-set kept {}
-for {set row 0} {$row < [llength $rows]} {incr row $stride} {
-  lappend kept [lindex $rows $row]
-}
-set rows $kept
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp $pattern $name -> bit number]} continue
+    if {$pair >= 0} {
+      set found [expr {$bit ne "" ? $bit / 99 : $number}]
+      if {$found != $pair} continue
+    }
+    lappend registers $inst
+  }
+  if {[llength $registers] == 0} {
+    utl::error FLW 1140 "no register of station $station found"
+  }
+  set registers [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers]
 
-# Columns of equal pitch across the box, filled row by row
-set columns [expr {int(ceil($count / double([llength $rows])))}]
-set pitch   [expr {round($box_width * $dbu / $columns)}]
-set index 0
-foreach inst $registers {
-  lassign [lindex $rows [expr {$index / $columns}]] row_y row_x site orient
-  set x [expr {$x_low + ($index % $columns) * $pitch}]
-  set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
-  $inst setOrient $orient
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus FIRM
-  incr index
+  set x_low  [expr {$centre - round($box_width * $dbu / 2)}]
+  set y_low  [expr {$strip_south + round($rise * $dbu)}]
+  set y_high [expr {$y_low + round($box_height * $dbu)}]
+  set rows {}
+  foreach row $all_rows {
+    lassign $row row_y row_x site orient row_east
+    if {$row_y >= $y_low && $row_y + ($y_high - $y_low) / 100 <= $y_high && $row_x <= $x_low && $row_east >= $x_low + $box_width * $dbu} {
+      lappend rows $row
+    }
+  }
+  if {[llength $rows] < 2} {
+    utl::error FLW 1141 "the strip has no rows in the box of station $station"
+  }
+
+  # Registers stand about equally far apart in x and y: every stride-th row,
+  # and columns of equal pitch across the box, filled row by row.
+  set count   [llength $registers]
+  set spacing [expr {sqrt($box_width * $box_height / $count) * $dbu}]
+  set stride  [expr {max(1, int(round($spacing / ([lindex $rows 1 0] - [lindex $rows 0 0]))))}]
+  set kept {}
+  for {set row 0} {$row < [llength $rows]} {incr row $stride} {
+    lappend kept [lindex $rows $row]
+  }
+  set columns [expr {int(ceil($count / double([llength $kept])))}]
+  set pitch   [expr {round($box_width * $dbu / $columns)}]
+  set index 0
+  foreach inst $registers {
+    lassign [lindex $kept [expr {$index / $columns}]] row_y row_x site orient
+    set x [expr {$x_low + ($index % $columns) * $pitch}]
+    set x [expr {$row_x + (($x - $row_x) / $site) * $site}]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    lappend ::station_anchored $inst
+    incr index
+  }
+  utl::info FLW 1142 [format "Station %s: %d registers held in %d rows at x = %.1f um +- %.1f, y from %.1f um" \
+    $station $count [llength $kept] [expr {$centre / double($dbu)}] [expr {$box_width / 2}] \
+    [expr {$y_low / double($dbu)}]]
 }
-utl::info FLW 1142 [format "Broadcast middle station: %d registers held in %d rows at x = %.1f um +- %.1f" \
-  $count [llength $rows] [expr {$middle / double($dbu)}] [expr {$box_width / 2}]]
