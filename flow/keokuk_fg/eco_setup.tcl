@@ -20,6 +20,9 @@ set cluster_reach 40.0
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
 set split 0
+# Every leaf is read before any is changed: an STA object does not outlive a
+# change to the netlist.
+set leaves {}
 foreach net [get_nets -hierarchical clknet_leaf_*] {
   set far {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -28,13 +31,16 @@ foreach net [get_nets -hierarchical clknet_leaf_*] {
     }
   }
   if {[llength $far] == 0} continue
-  set leaf_net [sta::sta_to_db_net $net]
+  lappend leaves [list [get_full_name $net] [sta::sta_to_db_net $net] $far]
+}
+foreach leaf $leaves {
+  lassign $leaf net_name leaf_net far
   set driver ""
   foreach iterm [$leaf_net getITerms] {
     if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
   }
   if {$driver eq "" || [[$driver findITerm A] getNet] eq "NULL"} {
-    utl::error FLW 1124 "clock leaf [get_full_name $net] has no buffer with a driven input"
+    utl::error FLW 1124 "clock leaf $net_name has no buffer with a driven input"
   }
   # Far sinks within cluster_reach of one another share a buffer: in run
   # T06 one buffer at the centre of two clusters 180 um apart left four
@@ -77,7 +83,7 @@ foreach net [get_nets -hierarchical clknet_leaf_*] {
       $iterm disconnect
       $iterm connect $sibling_net
     }
-    utl::info FLW 1120 "Clock leaf [get_full_name $net]: [llength $cluster] far sinks on a second [$master getName] beside its own"
+    utl::info FLW 1120 "Clock leaf $net_name: [llength $cluster] far sinks on a second [$master getName] beside its own"
     incr split
   }
 }
@@ -119,12 +125,18 @@ set endpoints {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
                 -endpoint_path_count 1 -slack_max 0] {
   set start [get_property $path startpoint]
-  lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
-    [get_property $start is_port]]
+  set end   [get_property $path endpoint]
+  lappend endpoints [list [get_full_name $end] [get_property $path slack] \
+    [get_property $start is_port] [get_property $end is_port]]
 }
 set misses {}
 foreach entry $endpoints {
-  lassign $entry endpoint slack from_port
+  lassign $entry endpoint slack from_port to_port
+  # An output port has no clock pin to delay.
+  if {$to_port} {
+    utl::info FLW 1121 [format "Setup miss at port %s (%.1f ps) left to repair" $endpoint $slack]
+    continue
+  }
   set cell [get_cells -of_objects [get_pins $endpoint]]
   if {![string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} continue
   # A port register keeps its clock: its arrival is held to the mean.
