@@ -11,22 +11,53 @@
 read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 
-# Next scan input or port on a net, with the inversions on the way there
+# Next scan input or port on a net, with the inversions on the way there.
+# A scan input anywhere behind the net comes first, since a flop's QN may
+# drive a functional port as well as the next flop; a port is taken only
+# where no scan input follows. A chain that enters a hardened block at its
+# scan_in pin goes on from the same chain's scan_out pin; the block's own
+# flops are listed by the block's views. The search passes buffers, delay
+# cells, inverters and the AND2 gates that hold a chain's end with
+# scan_mode, to a depth of max_depth cells (hold repair strings buffers).
+set ::max_depth 64
 proc next_stop {net inversions} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName] $inversions] }
+  set found [scan_search $net $inversions 0 0]
+  if {[llength $found]} { return $found }
+  return [scan_search $net $inversions 0 1]
+}
+
+proc scan_search {net inversions depth ports} {
+  if {$depth > $::max_depth} { return {} }
+  if {$ports} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { return [list port [$bterm getName] $inversions] }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [list flop $inst $inversions]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    if {![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> index]} continue
+    set out [$inst findITerm "scan_out\[$index\]"]
+    if {$out eq "NULL" || [$out getNet] eq "NULL"} { return {} }
+    return [next_stop [$out getNet] $inversions]
   }
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst   [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [list flop $inst $inversions]
-    }
-    if {[regexp {^(BUF|HB|INV)} $master kind]} {
+    if {[regexp {^(BUF|HB|INV|AND2)} $master kind]} {
       foreach term [$inst getITerms] {
         if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
-        set found [next_stop [$term getNet] [expr {$inversions + ($kind eq "INV")}]]
+        set found [scan_search [$term getNet] [expr {$inversions + ($kind eq "INV")}] \
+                     [expr {$depth + 1}] $ports]
         if {[llength $found]} { return $found }
       }
     }

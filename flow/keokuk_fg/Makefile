@@ -57,6 +57,7 @@ $(ECO_FINAL): $(ECO_INPUTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.odb
 	cp $(BASE_RESULTS)/5_4_eco.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
 	GRID_VIAS_DB=$(ECO_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
 	  $(PROJECT_ROOT)/flow/keokuk_fg/grid_vias.tcl
 	PORT_NETS_DB=$(ECO_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
