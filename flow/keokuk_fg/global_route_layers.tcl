@@ -21,7 +21,7 @@ set_global_routing_layer_adjustment M8 1.0
 # vias over a partition but at its edges, so it keeps no reserve.
 set_global_routing_layer_adjustment M7 0.0
 
-# Column channels
+# Column channels and margins
 # In run T06 the wires from the strip to the south-row partitions went down
 # the column channels on M3 and M5 (u_part7/bcast_data[91]: 127 um of M3,
 # 460 ps of slew at SS), where no row can take a repeater; the bus plan has
@@ -48,12 +48,21 @@ if {[llength $north_row] != 4 || [llength $south_row_north] != 4} {
 set north_row    [lsort -integer -index 0 $north_row]
 set channel_low  [tcl::mathfunc::max {*}$south_row_north]
 set channel_high [tcl::mathfunc::max {*}[lmap entry $north_row {lindex $entry 2}]]
-for {set column 0} {$column < 3} {incr column} {
-  set west [lindex $north_row $column 1]
-  set east [lindex $north_row [expr {$column + 1}] 0]
+# The margins west of column 0 and east of column 3 are treated alike: in
+# run T09, with only the three column channels kept clear, the router took
+# the same wires down the 5 um margins on M3 instead (u_part4/bcast_data[47]
+# and u_part7/load_data[141], 123 um of M3 each, up to 464 ps of slew at SS).
+set die   [$block getDieArea]
+set edges [list [$die xMin]]
+foreach entry $north_row {
+  lappend edges [lindex $entry 0] [lindex $entry 1]
+}
+lappend edges [$die xMax]
+foreach {west east} $edges {
+  if {$east <= $west} continue
   set region [lmap value [list $west $channel_low $east $channel_high] {expr {$value / double($dbu)}}]
   foreach layer {M3 M5} {
     set_global_routing_region_adjustment $region -layer $layer -adjustment 0.9
   }
-  utl::info FLW 1131 "Column channel $column: M3 and M5 at 0.1 over $region"
+  utl::info FLW 1131 "Channel or margin: M3 and M5 at 0.1 over $region"
 }
