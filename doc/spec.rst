@@ -605,18 +605,20 @@ worst slack of each bus is reported from flat timing across both levels with ext
 ====================  ============  ================  ============  ==========================
 Bus                   Longest hop   Repeater spacing  Feedthroughs  Worst slack, setup / hold
 ====================  ============  ================  ============  ==========================
-weight broadcast      about 360 um  pending           none          -49.2 ps SS / +7.1 ps FF
-partial-force return  about 150 um  pending           none          +309.9 ps SS / +17.2 ps FF
-grid load             about 150 um  pending           none          +7.6 ps SS / +14.4 ps FF
+weight broadcast      about 360 um  pending           none          +91.5 ps SS / +17.0 ps FF
+partial-force return  about 150 um  pending           none          +226.7 ps SS / +12.5 ps FF
+grid load             about 150 um  pending           none          +62.8 ps SS / +10.4 ps FF
 ====================  ============  ================  ============  ==========================
 
 The worst slacks are those of flat timing (``scripts/flat_timing.sh``, functional mode) on the
-routed top of run T06 after its ECO, with each partition copy on its own extracted parasitics. The
-broadcast misses setup at ``u_part7/bcast_data[91]``, whose wire runs down the column channel
-between columns 2 and 3 on M3 rather than on M7 over the north row as planned above; its ports and
-those of the grid load arrive up to 137 and 138 ps after the 629 ps budget of section 6.4 at SS. The
-routed-bus check (``scripts/bus_plan.py``) on the same top finds 154 of the 159 middle-station
-registers outside their planned place. Neither is yet met (run T06 record).
+routed top of run T09 after its ECO, with each partition copy on its own extracted parasitics. In
+that run the flow holds the launch, middle, pair and final stations at their places in the strip
+through global placement, and the routed-bus check (``scripts/bus_plan.py``) finds all of them
+there; 28 grid pin registers lie outside the middle. The check still fails on the routes: wires to
+the south row go down the die's west and east margins and the column channels on M3 and M5 rather
+than on M7 over the north row, and east-west wires run in the row channel outside the column
+spans. At SS the broadcast and grid-load ports arrive up to 1.3 and 18.2 ps after the 629 ps budget
+of section 6.4. Neither the plan's routes nor those budgets are yet met (run T09 record).
 
 The longest broadcast hop runs from the middle station to ``u_part4`` or ``u_part7``, about 218 um
 east-west and 146 um down to the south row. The longest return hop runs from the pair station to
@@ -693,13 +695,13 @@ partition SLVT cells       22.0%                         same placement
 channels                   8.64 um and 8.10 um           top floorplan as configured
 partition utilization      55.2% placed, 56.3% routed    run T05 (repeats P04), floorplan check
 partition sign-off         SIGNOFF PASS, 28 checks       run P04, repeated in T05 and T06
-top setup at SS            +7.3 ps                       run T06, whole sign-off run after the ECO
-top hold                   +4.5 ps                       same run
+top setup at SS            +2.05 ps                      run T09, whole sign-off run after the ECO
+top hold                   +3.78 ps                      same run
 top IR drop                1.77%                         same run
-top slew                   53 pins over 320 ps at SS     same run (open)
-top clock-pin slew         4 pins at 64.3 ps at TT       same run (open)
-SLVT cells                 21.2% partition, 20.7% top    runs P04 and T06, project script
-flat timing                broadcast setup -49.2 ps      run T06, ``scripts/flat_timing.sh`` (open)
+top slew                   68 pins over 320 ps at SS     same run (open)
+top port skew              3 of 476 port registers over  same run (open)
+SLVT cells                 21.2% partition, 20.3% top    runs P04 and T09, project script
+flat timing                setup -2.5 ps, buses met      run T09, ``scripts/flat_timing.sh`` (open)
 =========================  ============================  =====================================================
 
 At RTL freeze the partition's routed utilization is 56.3% (section 2.1). The top is routed and

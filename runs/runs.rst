@@ -20,8 +20,12 @@ T04   keokuk_fg       20f2687    global route (plan)  -24.8 cts  -68.2      --  
 T05   both            0c479eb    GDS (rebuild)        -16.4      -139.3     +5.8       0         --    --
 T06   keokuk_fg       466e7e3    GDS, ECO, sign-off   +7.3       0          +4.5       0         0     --
 T07   keokuk_fg       466e7e3    global route trial   +7.3       0          +15.0      0         --    --
+T08   keokuk_fg       f501884    global route trial   -70.2      -2,412     --         0         --    --
+T09   keokuk_fg       bdaf1d2    GDS, ECO, sign-off   +2.0       0          +3.8       0         0     --
+T10   keokuk_fg       7147b48    global route trial   -29.0      -1,989     +15.0      0         --    --
 ====  ==============  =========  ===================  =========  =========  =========  ========  ====  ==========
 
 Records: v01_mutant_survivors.rst, p01_partition_first_synthesis.rst, p02_partition_booth.rst, p03_partition_booth_slvt.rst,
 p04_partition_routed_signoff.rst, t01_top_first_placement.rst, t02_top_cts_global_route.rst, t03_top_routed.rst, t04_bus_plan_stations.rst,
-t05_top_rebuilt.rst, t06_top_flow_fixes_eco.rst, t07_column_channel_layers.rst, c01_flow_checks_supply.rst.
+t05_top_rebuilt.rst, t06_top_flow_fixes_eco.rst, t07_column_channel_layers.rst, t08_middle_station_anchor.rst,
+t09_top_stations_held.rst, t10_margin_layers.rst, c01_flow_checks_supply.rst.

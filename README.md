@@ -12,14 +12,17 @@ register ring, around eight copies (`u_part0` to `u_part7`) of one hardened part
 
 The design is **not signed off**. The partition `bank_partition` is routed to GDS and its whole
 sign-off run gives SIGNOFF PASS (28 checks, commit 9914e5f, run record runs/p04, repeated in
-runs/t05 and runs/t06). The top is routed to GDS and repaired by a scripted ECO on the routed
-database (runs/t06). Its whole sign-off run passes every check but two: `electrical` stays open
-on 53 pins over the 320 ps slew limit at SS, all on long wires to the south-row partitions that run
-down the column channels on M3; `clocks` fails on 4 clock pins at 64.3 ps at TT (limit 60) behind
-one ECO leaf buffer. Setup (+7.3 ps at SS), hold (+4.5 ps), DRC, LVS, IR drop (1.77%) and
-equivalence pass. Flat timing across both levels misses the broadcast and grid-load port budgets
-on the same wires. A trial that keeps those wires off the column channels met setup at global route
-(runs/t07). Every open item is listed in `signoff/pending`.
+runs/t05 and runs/t06). The top is routed to GDS with every pipeline station of the bus plan held in
+its place, and repaired by a scripted ECO on the routed database (runs/t09). Its whole sign-off run
+ends SIGNOFF OPEN with 27 checks passed and two open: `electrical` on 68 pins over the 320 ps slew
+limit at SS, all on long wires to the south-row partitions that run down the die's west and east
+margins on M3; `clocks` on the port skew of 3 of 476 port registers (47.8 ps against 47.2 ps).
+Setup (+2.05 ps at SS), hold (+3.78 ps), DRC, LVS, IR drop (1.77%) and equivalence pass. Flat
+timing across both levels meets every bus (broadcast +91.5 ps, where run T06 missed by 49.2 ps) but
+misses -2.5 ps of setup elsewhere and the grid-load, reset and broadcast port budgets by up to 67.6
+ps. The flow now keeps the margins off M3 and M5 as well (run T10, at global route only: slew misses
+found by repair 683 to 521 nets); no routed run has that change yet. Every open item is listed in
+`signoff/pending`.
 
 ![Routed keokuk_fg](runs/pictures/keokuk_fg_routed.png)
 
@@ -30,21 +33,21 @@ the run that gave it. Placement figures rest on estimated parasitics and are est
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps routed; top +7.3 ps routed after the ECO; flat across both levels -49.2 ps (broadcast) | runs/p04, runs/t06 |
-| Hold at FF and SS | slack >= 0 | partition +12.3 ps (FF), +33.7 ps (SS) routed; top +4.5 ps, both modes; flat +4.5 ps (FF) | runs/p04, runs/t06 |
+| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps routed; top +2.05 ps routed after the ECO; flat across both levels -2.5 ps, buses +62.8 ps or more | runs/p04, runs/t09 |
+| Hold at FF and SS | slack >= 0 | partition +12.3 ps (FF), +33.7 ps (SS) routed; top +3.78 ps, both modes; flat +3.8 ps (FF) | runs/p04, runs/t09 |
 | Throughput | 4 cycles an atom or fewer | 4 cycles | bench `workload`, commit 6509d07 |
 | Latency | 28 cycles or fewer, equal for all | 21 cycles, spread 0 | bench `workload`, commit 6509d07 |
 | Partition cells | about 24,000 (LANES chosen) | 21,267 at first synthesis, LANES = 2 | runs/p01 |
 | Top cells | about 16,000, ceiling 32,000 | 30,267 at synthesis | runs/t01 |
 | Partition utilization | 56% at RTL freeze | 55.2% placed, 56.3% routed | runs/p04, runs/t05 |
-| SLVT share | 25% or less a level | partition 21.2% routed, top 20.7% routed | runs/p04, runs/t06 |
-| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.77% | runs/p04, runs/t06 |
-| DRC, LVS | clean beyond stock rules | partition 0, LVS clean; top 0 on 343 of 1,711 windows, LVS clean | runs/p04, runs/t06 |
+| SLVT share | 25% or less a level | partition 21.2% routed, top 20.3% routed | runs/p04, runs/t09 |
+| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.77% | runs/p04, runs/t09 |
+| DRC, LVS | clean beyond stock rules | partition 0, LVS clean; top 0 on 343 of 1,711 windows, LVS clean | runs/p04, runs/t09 |
 | Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | flow/keokuk_fg/config.mk |
 | Coverage | 90% lines and branches | 100% lines, 100% branches (partition run) | runs/p04 |
 | Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | CI, commit 6509d07 |
-| Slew, clock slew | 320 ps data, 60 ps clock pins at TT | top: 53 pins over at SS (worst 460 ps), 4 clock pins at 64.3 ps | runs/t06 |
-| Scan | chains flushed at both levels | partition 4 chains, top 39 chains (15,938 flops) pass on routed netlists | runs/t06 |
+| Slew, clock slew | 320 ps data, 60 ps clock pins at TT | top: 68 pins over at SS (worst 560 ps); clock pins pass | runs/t09 |
+| Scan | chains flushed at both levels | partition 4 chains, top 39 chains (15,938 flops) pass on routed netlists | runs/t09 |
 
 The run records are in `runs/` (`runs/runs.rst` holds the table of runs).
 
@@ -53,10 +56,12 @@ The run records are in `runs/` (`runs/runs.rst` holds the table of runs).
 Closed: the specification and its reviews, the reference model, the RTL of both levels (frozen, see
 below), the bench with its throughput and latency figures, the constraints of both modes, the
 partition from RTL to GDS with SIGNOFF PASS, and the top from RTL to GDS with a scripted ECO whose
-sign-off passes 27 checks (runs/t06). Open: the top's slew misses and the bus plan, both on the long
-wires down the column channels (runs/t07 trials the fix at global route); four clock pins behind one
-ECO leaf buffer; flat timing's broadcast, grid-load and reset port budgets; the placed top's wire
-density. Each stands in `signoff/pending` with its figures.
+sign-off passes 27 checks with every bus-plan station in its place (runs/t09). Open: the top's slew
+misses and the bus plan's corridors, both on long wires down the margins and column channels (the
+flow now keeps the margins clear, run T10, not yet routed); the port skew of three grid pin
+registers; flat timing's -2.5 ps and its broadcast, grid-load and reset port budgets, which follow
+a spread of 105 ps between the partitions' mean clock arrivals; the placed top's peak wire density.
+Each stands in `signoff/pending` with its figures.
 
 ## RTL freeze
 
