@@ -22,7 +22,7 @@ T06   keokuk_fg       466e7e3    GDS, ECO, sign-off   +7.3       0          +4.5
 T07   keokuk_fg       466e7e3    global route trial   +7.3       0          +15.0      0         --    --
 T08   keokuk_fg       f501884    global route trial   -70.2      -2,412     --         0         --    --
 T09   keokuk_fg       bdaf1d2    GDS, ECO, sign-off   +2.0       0          +3.8       0         0     --
-T10   keokuk_fg       7147b48    global route trial   -29.0      -1,989     +15.0      0         --    --
+T10   keokuk_fg       7147b48    routed trial         -58.8      --         -23.9      0         --    --
 ====  ==============  =========  ===================  =========  =========  =========  ========  ====  ==========
 
 Records: v01_mutant_survivors.rst, p01_partition_first_synthesis.rst, p02_partition_booth.rst, p03_partition_booth_slvt.rst,

@@ -20,8 +20,9 @@ margins on M3; `clocks` on the port skew of 3 of 476 port registers (47.8 ps aga
 Setup (+2.05 ps at SS), hold (+3.78 ps), DRC, LVS, IR drop (1.77%) and equivalence pass. Flat
 timing across both levels meets every bus (broadcast +91.5 ps, where run T06 missed by 49.2 ps) but
 misses -2.5 ps of setup elsewhere and the grid-load, reset and broadcast port budgets by up to 67.6
-ps. The flow now keeps the margins off M3 and M5 as well (run T10, at global route only: slew misses
-found by repair 683 to 521 nets); no routed run has that change yet. Every open item is listed in
+ps. The flow now keeps the margins off M3 and M5 as well (run T10, routed as a trial without the ECO:
+119 slew pins over at SS against 140 for T09 at the same stage); it has had no ECO or whole sign-off
+run yet. Every open item is listed in
 `signoff/pending`.
 
 ![Routed keokuk_fg](runs/pictures/keokuk_fg_routed.png)
@@ -58,7 +59,7 @@ below), the bench with its throughput and latency figures, the constraints of bo
 partition from RTL to GDS with SIGNOFF PASS, and the top from RTL to GDS with a scripted ECO whose
 sign-off passes 27 checks with every bus-plan station in its place (runs/t09). Open: the top's slew
 misses and the bus plan's corridors, both on long wires down the margins and column channels (the
-flow now keeps the margins clear, run T10, not yet routed); the port skew of three grid pin
+flow now keeps the margins clear, run T10, routed as a trial without its ECO); the port skew of three grid pin
 registers; flat timing's -2.5 ps and its broadcast, grid-load and reset port budgets, which follow
 a spread of 105 ps between the partitions' mean clock arrivals; the placed top's peak wire density.
 Each stands in `signoff/pending` with its figures.
