@@ -45,3 +45,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline at RTL freeze: 136.512 x 112.32 um for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 15334

@@ -103,3 +103,8 @@ max    = 28
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max    = 0
+
+# die at RTL freeze: 582.336 x 288.09 um around eight partitions at 56%
+[[goal]]
+figure = "die_area_um2"
+max    = 167766
