@@ -274,7 +274,7 @@ class ErrorLog:
 
 def config_value(lanes):
     slots = (8 + lanes - 1) // lanes
-    return (17 + slots) << 8 | lanes
+    return (18 + slots) << 8 | lanes
 
 
 def status_value(load_phase, tag_valid, gather_busy, load_busy):
@@ -391,7 +391,7 @@ def self_check():
 
     log = ErrorLog()
     log.record(0x1234, True)
-    assert register_value(REG_CONFIG, 2, log) == 0x1502
+    assert register_value(REG_CONFIG, 2, log) == 0x1602
     assert register_value(REG_STATUS, 2, log, load_phase=True) == 0x3
     assert register_value(REG_ERR_TAG, 2, log) == 0x1234
     assert register_value(REG_ERR_CLEAR, 2, log) == 0

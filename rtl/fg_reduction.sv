@@ -31,6 +31,9 @@ module fg_reduction (
   logic [1:0][2:0][32:0]      pair_sum;
   logic [1:0]                 pair_parity;
 
+  logic [1:0][2:0][32:0]      final_operand;
+  logic                       final_parity;
+  logic                       final_valid;
   logic [2:0][32:0]           sum_next;
 
   // carry-save adder: element 0 is the sum, element 1 the carry
@@ -99,20 +102,37 @@ module fg_reduction (
   end
 
   // ---------------------------------------------------------------------------
-  // Final sum
+  // Final station: operands, then the final sum
   // ---------------------------------------------------------------------------
 
+  // The hop from a pair station to the final station takes a cycle of its
+  // own, and the 33-bit carry chain the next one, both at the final station.
+  // Routed in one stage (run T09), the hop and the chain took 821 ps from
+  // clock to data at SS and missed setup by 60.4 ps before the ECO.
+  always_ff @(posedge clk) begin
+    final_operand <= pair_sum;
+    final_parity  <= pair_parity[0] | pair_parity[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= pair_valid[0] & pair_valid[1];
+    end
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_final
-    assign sum_next[k] = pair_sum[0][k] + pair_sum[1][k];
+    assign sum_next[k] = final_operand[0][k] + final_operand[1][k];
   end
 
   always_ff @(posedge clk) begin
     sum        <= sum_next;
-    sum_parity <= pair_parity[0] | pair_parity[1];
+    sum_parity <= final_parity;
   end
 
   // an atom's final sum is loaded at this edge
-  assign sum_load = pair_valid[0] & pair_valid[1];
+  assign sum_load = final_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -44,7 +44,8 @@ STATIONS = (
      lambda match: f"pair {int(match.group(1)) // 99}"),
     ("partial_force", r"u_reduction/pair_(parity|valid)\[(\d+)\]",
      lambda match: f"pair {match.group(2)}"),
-    ("partial_force", r"u_reduction/(sum\[\d+\]|sum_parity|sum_valid)", lambda match: "final"),
+    ("partial_force", r"u_reduction/(final_operand\[\d+\]|final_parity|final_valid|sum\[\d+\]|sum_parity|sum_valid)",
+     lambda match: "final"),
     ("grid_load", r"u_load_dist/pin_(data|row|valid)\b", lambda match: "pin register"),
     ("grid_load", r"u_load_dist/station1_(data|row|valid)\b", lambda match: "station 1"),
     ("grid_load", r"u_load_dist/load_(data|addr|valid)\b", lambda match: "station 2"),
@@ -55,8 +56,9 @@ STATION_LIST = {
     "grid_load": ("pin register", "station 1", "station 2"),
 }
 
-# The final adder registers the sum for charge scaling, which is no part of
-# the bus, so its outputs are not followed.
+# The final station registers the pair sums and, a cycle later, their sum
+# for charge scaling, which is no part of the bus, so its outputs are not
+# followed.
 LAST_STATIONS = ("final",)
 
 

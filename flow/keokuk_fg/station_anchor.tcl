@@ -62,7 +62,7 @@ set stations [dict create \
   middle [list {^u_bcast_station/bcast_(?:data|valid)\M} -1 $middle 4.0] \
   pair0  [list $pair_pattern 0 [pair_channel 0] 4.0] \
   pair1  [list $pair_pattern 1 [pair_channel 1] 4.0] \
-  final  [list {^u_reduction/(?:sum\[\d+\]|sum_parity\M|sum_valid\M)} -1 $middle 26.0]]
+  final  [list {^u_reduction/(?:final_(?:operand|parity|valid)\M|sum\[\d+\]|sum_parity\M|sum_valid\M)} -1 $middle 26.0]]
 
 # The held registers, for global_place_post.tcl in the same session
 set ::station_anchored {}
