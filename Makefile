@@ -85,7 +85,7 @@ TOP_FINAL = build/keokuk_fg/final
 flat:
 	scripts/flat_timing.sh --top-netlist $(TOP_FINAL)/keokuk_fg.v \
 	  --top-spef-ss $(TOP_FINAL)/keokuk_fg_SS.spef --top-spef-ff $(TOP_FINAL)/keokuk_fg_FF.spef \
-	  --partition-views $(PARTITION_VIEWS) --out build/flat
+	  --partition-views $(PARTITION_VIEWS) --out build/flat --jobs 4
 
 # The top, on the partition's hand-off views and its sign-off report
 TOP_SCAN_BLOCKS = $(foreach index,0 1 2 3 4 5 6 7,--block u_part$(index):$(shell echo $$(($(index) * 4))):$(PARTITION_VIEWS)/bank_partition_scan_chains.txt)

@@ -44,7 +44,7 @@ set ideal_clocks      [setting IDEAL_CLOCKS]
 if {$mode ni {func shift}}               { fail "unknown mode $mode" }
 if {$corner ni {SS FF}}                  { fail "unknown corner $corner" }
 if {$ideal_clocks ni {0 1}}              { fail "FLAT_IDEAL_CLOCKS must be 0 or 1" }
-foreach name {INPUT_BUDGET OUTPUT_BUDGET} {
+foreach name {FUNC_INPUT_BUDGET FUNC_OUTPUT_BUDGET SHIFT_BUDGET} {
   if {![string is double -strict [setting $name]]} { fail "FLAT_$name is no number" }
 }
 file mkdir $report_dir
@@ -64,25 +64,31 @@ file delete -force $report $paths $unannotated_list
 set setup_uncertainty 30.0
 set hold_uncertainty  10.0
 if {$mode eq "func"} {
-  set input_max  [setting INPUT_BUDGET]
+  set input_max  [setting FUNC_INPUT_BUDGET]
   set input_min  20.0
-  set output_max [setting OUTPUT_BUDGET]
+  set output_max [setting FUNC_OUTPUT_BUDGET]
   set output_min 0.0
 } else {
-  set input_max  2500.0
+  set input_max  [setting SHIFT_BUDGET]
   set input_min  0.0
-  set output_max 2500.0
+  set output_max [setting SHIFT_BUDGET]
   set output_min 0.0
 }
 
-# Port groups of the partition: name, direction, ports, bus of the plan
+# Port groups of the partition: name, direction, ports, bus of the plan, and
+# the modes that budget the group, each with its pins timed or constant. The
+# scan ports have no budget in func, where scan_en holds every flop on its
+# functional input. part_id is tied at the top and scan_en is held at 1 in
+# shift, so both are constant wherever they are budgeted.
 set port_groups {
-  {broadcast     in  {bcast_valid bcast_data[*]}                1}
-  {partial_force out {psum_valid psum_data[*]}                  1}
-  {grid_load     in  {load_valid load_addr[*] load_data[*]}     1}
-  {reset         in  {rst_n}                                    0}
-  {scan_in       in  {scan_en scan_in[*]}                       0}
-  {scan_out      out {scan_out[*]}                              0}
+  {broadcast     in  {bcast_valid bcast_data[*]}             1  {func timed    shift timed}}
+  {partial_force out {psum_valid psum_data[*]}               1  {func timed    shift timed}}
+  {grid_load     in  {load_valid load_addr[*] load_data[*]}  1  {func timed    shift timed}}
+  {reset         in  {rst_n}                                 0  {func timed    shift timed}}
+  {position      in  {part_id[*]}                            0  {func constant shift constant}}
+  {scan_in       in  {scan_in[*]}                            0  {shift timed}}
+  {scan_enable   in  {scan_en}                               0  {shift constant}}
+  {scan_out      out {scan_out[*]}                           0  {shift timed}}
 }
 
 # ----------------------------------------------------------------------------
@@ -239,9 +245,14 @@ proc pin_figure {pin property pick} {
 set budget_rows {}
 set bus_rows {}
 set unread_rows {}
-set missed 0
+set errors {}
 foreach group $port_groups {
-  lassign $group name direction patterns is_bus
+  lassign $group name direction patterns is_bus modes
+  if {![dict exists $modes $mode]} {
+    lappend budget_rows [list $name $direction "no budget in $mode"]
+    continue
+  }
+  set expected [dict get $modes $mode]
   if {$direction eq "in"} {
     set late_limit  $input_max
     set early_limit $input_min
@@ -254,65 +265,92 @@ foreach group $port_groups {
   set worst_setup ""
   set worst_hold  ""
   set timed 0
+  set constant 0
   set unread 0
+  set stray {}
   foreach instance $partitions {
     set mean [dict get $means $instance]
     foreach pattern $patterns {
       foreach port [get_pins -quiet $instance/$pattern] {
-        set net [get_nets -quiet [get_full_name $port]]
-        if {[llength $net] != 1} { fail "no net behind [get_full_name $port]" }
+        set port_name [get_full_name $port]
+        set net [get_nets -quiet $port_name]
+        if {[llength $net] != 1} { fail "no net behind $port_name" }
         set cells {}
         foreach pin [get_pins -quiet -of_objects $net] {
           if {[get_property $pin is_hierarchical]} continue
           if {[get_property $pin direction] eq [expr {$direction eq "in" ? "input" : "output"}]} { lappend cells $pin }
         }
         if {![llength $cells]} {
-          if {$direction eq "out"} { fail "no partition cell drives [get_full_name $port]" }
+          if {$direction eq "out"} { fail "no partition cell drives $port_name" }
           incr unread
           continue
         }
+
+        # Constant pins
+        set is_constant 1
+        foreach pin $cells {
+          if {[sta::pin_sim_logic_value $pin] ni {0 1}} { set is_constant 0 }
+        }
+        if {$is_constant || $expected eq "constant"} {
+          if {$is_constant} { incr constant }
+          if {$is_constant != ($expected eq "constant")} { lappend stray $port_name }
+          continue
+        }
+
+        # Timed pins
+        set port_timed 0
         foreach pin $cells {
           set late  [pin_figure $pin arrival_max max]
           set early [pin_figure $pin arrival_min min]
           if {$late eq "" || $early eq ""} continue
+          set port_timed 1
           set slack_setup [get_property $pin slack_max]
           set slack_hold  [get_property $pin slack_min]
-          incr timed
           set late  [expr {$late - $mean}]
           set early [expr {$early - $mean}]
-          if {$worst_late eq "" || $late > [lindex $worst_late 0]} { set worst_late [list $late [get_full_name $port]] }
-          if {$worst_early eq "" || $early < [lindex $worst_early 0]} { set worst_early [list $early [get_full_name $port]] }
+          if {$worst_late eq "" || $late > [lindex $worst_late 0]} { set worst_late [list $late $port_name] }
+          if {$worst_early eq "" || $early < [lindex $worst_early 0]} { set worst_early [list $early $port_name] }
           if {[string is double -strict $slack_setup] && abs($slack_setup) < 1e20 &&
               ($worst_setup eq "" || $slack_setup < [lindex $worst_setup 0])} {
-            set worst_setup [list $slack_setup [get_full_name $port]]
+            set worst_setup [list $slack_setup $port_name]
           }
           if {[string is double -strict $slack_hold] && abs($slack_hold) < 1e20 &&
               ($worst_hold eq "" || $slack_hold < [lindex $worst_hold 0])} {
-            set worst_hold [list $slack_hold [get_full_name $port]]
+            set worst_hold [list $slack_hold $port_name]
           }
         }
+        if {$port_timed} { incr timed } else { lappend stray $port_name }
       }
     }
   }
+  lappend unread_rows [list $name $unread]
+  if {[llength $stray]} {
+    lappend errors "$name: [llength $stray] port pins are not $expected in $mode, first [lindex $stray 0]"
+  }
 
-  # Buses must be timed in the functional mode; other ports only where the
-  # mode gives them paths.
+  if {$expected eq "constant"} {
+    lappend budget_rows [list $name $direction "constant in $mode, $constant pins"]
+    continue
+  }
   if {!$timed} {
-    if {$is_bus && $mode eq "func"} { fail "$name: no timed path through the partition ports" }
-    lappend budget_rows [list $name $direction untimed]
-    lappend unread_rows [list $name $unread]
+    lappend errors "$name: no timed port pin in $mode"
+    lappend budget_rows [list $name $direction "untimed in $mode"]
     continue
   }
   set late_margin  [expr {$late_limit - [lindex $worst_late 0]}]
   set early_margin [expr {[lindex $worst_early 0] - $early_limit}]
-  if {$late_margin < 0 || $early_margin < 0} { incr missed }
-  lappend unread_rows [list $name $unread]
+  if {$late_margin < 0} {
+    lappend errors [format "%s: late %.1f ps at %s against %.1f ps, margin %.1f ps" \
+                      $name {*}$worst_late $late_limit $late_margin]
+  }
+  if {$early_margin < 0} {
+    lappend errors [format "%s: early %.1f ps at %s against %.1f ps, margin %.1f ps" \
+                      $name {*}$worst_early $early_limit $early_margin]
+  }
   lappend budget_rows [list $name $direction $timed $late_limit {*}$worst_late $late_margin \
                             $early_limit {*}$worst_early $early_margin]
   if {$is_bus} {
-    if {$worst_setup eq "" || $worst_hold eq ""} {
-      if {$mode eq "func"} { fail "$name: unconstrained through the partition ports" }
-    }
+    if {$worst_setup eq "" || $worst_hold eq ""} { fail "$name: unconstrained through the partition ports" }
     lappend bus_rows [list $name $worst_setup $worst_hold]
   }
 }
@@ -342,6 +380,8 @@ puts $out "partition SPEF     $partition_spef (each of [llength $partitions] cop
 puts $out "clocks             [expr {$ideal_clocks ? {ideal} : {propagated}}]"
 puts $out "unannotated nets   $unannotated drivers"
 puts $out "period             [format %.1f $period] ps"
+puts $out "input delay        [format {max %.1f ps, min %.1f ps} $input_max $input_min]"
+puts $out "output delay       [format {max %.1f ps, min %.1f ps} $output_max $output_min]"
 puts $out "run time           [format %.0f $seconds] s"
 puts $out ""
 puts $out "Mean clock arrival at the registers (ps)"
@@ -363,8 +403,8 @@ puts $out ""
 puts $out [format "  %-14s  %-3s  %5s  %6s  %8s  %-28s  %7s  %6s  %8s  %-28s  %7s" \
              ports dir pins "late<" worst port margin "early>" worst port margin]
 foreach row $budget_rows {
-  if {[lindex $row 2] eq "untimed"} {
-    puts $out [format "  %-14s  %-3s  untimed in this mode" {*}[lrange $row 0 1]]
+  if {[llength $row] == 3} {
+    puts $out [format "  %-14s  %-3s  %s" {*}$row]
     continue
   }
   puts $out [format "  %-14s  %-3s  %5d  %6.1f  %8.1f  %-28s  %7.1f  %6.1f  %8.1f  %-28s  %7.1f" {*}$row]
@@ -407,7 +447,7 @@ foreach row $bus_rows {
     if {$slack ne "" && $slack < 0} { puts "ERROR $name: negative $check slack [format %.1f $slack] ps"; incr failures }
   }
 }
-if {$missed} { puts "ERROR $missed port groups miss their budget"; incr failures }
+foreach message $errors { puts "ERROR $message"; incr failures }
 if {$worst_setup_all < 0} { puts "ERROR negative setup slack [format %.1f $worst_setup_all] ps"; incr failures }
 if {$worst_hold_all < 0}  { puts "ERROR negative hold slack [format %.1f $worst_hold_all] ps"; incr failures }
 
