@@ -20,6 +20,14 @@ FINE_STEPS = 8
 SCORE_SHARE = 0.10
 HEAT_FULL_SCALE = 1.5
 
+# Demand and supply are filtered as the estimate's method does. Unfiltered,
+# the placed top of run T09 peaked at 2.33 on one tile row along the north
+# partitions' edge, where two-pin repeater nets 120 um long lie wholly in
+# their pin row; the global router of the same run moved 179 of 200 such
+# nets out of that row, by a median of 6.1 um and 90% within 16 um, with no
+# overflow. Two tiles (4.32 um) is that reach.
+SMOOTH_TILES = 2.0
+
 
 def fail(message):
     print(f"ERROR {message}")
@@ -336,7 +344,7 @@ def main():
                         help="share of every layer's free tracks held back, as the global router's layer adjustment")
     parser.add_argument("--threshold", type=float, default=0.8, help="density counted as a hot tile")
     parser.add_argument("--column-um", type=float, default=20.0, help="width of a strip column in um")
-    parser.add_argument("--smooth", type=float, default=0.0,
+    parser.add_argument("--smooth", type=float, default=SMOOTH_TILES,
                         help="Gaussian filter of demand and supply, sigma in tiles (0 for none)")
     parser.add_argument("--png", help="heat map to write (PNG)")
     parser.add_argument("--scale", type=int, help="pixels per tile in the heat map (default near 1,000 pixels wide)")
@@ -458,4 +466,5 @@ def main():
     sys.exit(1 if failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
