@@ -107,9 +107,9 @@ edge E + SLOTS. The sustained rate is one atom every SLOTS cycles, four at L = 2
 ----------------
 
 The force of an atom accepted at edge E is loaded into the force output register at edge
-E + 17 + SLOTS, which is E + 21 at L = 2. ``force_valid`` is then high for one cycle, between edges
-E + 21 and E + 22, and the force accumulator takes the force at edge E + 22. The latency is
-therefore 21 cycles, the same for all atoms. Forces leave in the order in which their atoms were
+E + 18 + SLOTS, which is E + 22 at L = 2. ``force_valid`` is then high for one cycle, between edges
+E + 22 and E + 23, and the force accumulator takes the force at edge E + 23. The latency is
+therefore 22 cycles, the same for all atoms. Forces leave in the order in which their atoms were
 accepted, at most one every SLOTS cycles. ``force_data[111:96]`` returns the atom's tag. There is
 no ready, and the force accumulator must take each force. ``force_data`` has no meaning while
 ``force_valid`` is low.
@@ -175,13 +175,13 @@ The changes take the following edges:
 
 - The last atom is accepted at edge A and ``grid_valid`` is high. The phase changes at
   A + LATENCY, when that atom's force register loads, and the row is accepted at A + LATENCY + 1
-  (A + 22 at L = 2).
+  (A + 23 at L = 2).
 - The gather pipeline is empty and ``grid_valid`` rises. The phase changes at the first edge that
   samples it, and the row is accepted at the next edge.
 - The last row is accepted at edge E, and ``grid_valid`` is low and ``atom_valid`` high at E + 1.
   ``grid_ready`` is low after E + 1 and stays low even if ``grid_valid`` rises again at E + 2. The
   phase changes at E + 4, and the earliest atom is accepted at E + 5. A row that waits from then on
-  is accepted after that atom's force register has loaded, at E + LATENCY + 6 (E + 27 at L = 2).
+  is accepted after that atom's force register has loaded, at E + LATENCY + 6 (E + 28 at L = 2).
 
 6 Resets
 ========
@@ -270,11 +270,13 @@ A byte sampled at the last edge before the fall is still forwarded. A frame that
 the node when its ring reset asserts is therefore cut, not dropped whole. The bytes sampled before
 the fall leave with the normal latency, and the node then drives frame 0 and data 0. The downstream
 nodes and the ring master see a well-formed frame in which every cut byte is 0x00. A read done
-frame returns 0 in each cut data byte (0x0000 when both are cut). A write request cut after its
-address executes at its target with 0 in each cut data byte (a write of 0x0000 when both are cut),
-and any write to ``ERR_CLEAR`` is a clear. A write request addressed to the node under reset can
-leave marked done although it never took effect. Bytes of the cut frame that arrive after release
-pass on as bytes outside a frame.
+frame returns 0 in each cut data byte (0x0000 when both are cut). A read request cut before its
+target is executed there with the address that it carries, which is 0x00 (``ID``) when the address
+byte was cut. A write request cut after its address executes at its target with 0 in each cut data
+byte (a write of 0x0000 when both are cut), and any write to ``ERR_CLEAR`` is a clear. A write
+request cut before its address is a write to 0x00 and has no effect. A write request addressed to
+the node under reset can leave marked done although it never took effect. Bytes of the cut frame
+that arrive after release pass on as bytes outside a frame.
 
 The ring master must therefore keep the ring idle, with no frame in flight, from the fall of any
 node's ``ring_rst_n`` until edge 3 after its rise. Otherwise it must discard every frame in flight
@@ -283,8 +285,7 @@ when it resets a node and send each one again.
 After release the node forwards bytes and waits for a header. The ring-side shadow is cleared, and
 ``STATUS``, ``ERR_COUNT`` and ``ERR_TAG`` read 0 until it is refreshed. Reads whose header arrives
 16 or more ``ring_clk`` periods after release meet the freshness rule of section 7.5. A write to
-``ERR_CLEAR`` that has not yet been carried to the ``clk`` side when the ring reset is asserted is
-lost.
+``ERR_CLEAR`` whose request has not been raised by edge 2 after the fall is lost (section 7.6).
 
 The ``clk`` domain is not affected by a ring reset alone. Gather, load and error counting go on,
 and no ``clk`` port changes its behaviour.
@@ -320,7 +321,7 @@ byte leaves unchanged except in the following cases:
 - A request header with hop not 0 leaves with hop - 1.
 - A request header with hop 0 is executed at this node and leaves as done (op[1] set) with hop 0.
   For a read, bytes 2 and 3 leave replaced by the register's value, both taken from one value. For
-  a write, the register is written with bytes 2 and 3, and the bytes leave unchanged.
+  a write, the bytes leave unchanged.
 
 Done frames pass unchanged, and bytes with frame 0 outside a frame pass unchanged. A byte with frame
 1 always starts a new frame. A frame cut short in this way is abandoned, and a write in it has no
@@ -330,62 +331,220 @@ therefore executed h + 1 nodes downstream of its sender.
 7.3 Register map
 ----------------
 
-The registers are 16 bits wide and are listed below. The values after reset are those after a core
-reset.
+The node holds the six registers listed below. Bytes 2 and 3 of a frame carry bits [15:8] and
+[7:0] of the register. The reset values are those that a core reset leaves in the ``clk`` domain.
 
-========  =============  ======  =============================================================  ==============
-Address   Name           Access  Content                                                        After reset
-========  =============  ======  =============================================================  ==============
-0x00      ``ID``         RO      0x4B46                                                         0x4B46
-0x01      ``CONFIG``     RO      [3:0] LANES, [7:4] 0, [15:8] LATENCY                           0x1502 at L = 2
-0x02      ``STATUS``     RO      [0] phase (1 = LOAD), [1] error tag valid, [2] an accepted     0x0000
-                                 atom whose force register has not loaded yet, [3] a row still
-                                 in one of the top's three stations, [15:4] 0
-0x03      ``ERR_COUNT``  RO      atoms with a parity error since the last clear, saturating     0x0000
-                                 at 0xFFFF
-0x04      ``ERR_TAG``    RO      tag of the first atom with a parity error since the last       0x0000
-                                 clear, meaningful only while ``STATUS[1]`` is 1
-0x05      ``ERR_CLEAR``  WO      any write clears ``ERR_COUNT`` and ``STATUS[1]``, and          0x0000
-                                 ``ERR_TAG`` keeps its stored value. Reads 0.
-========  =============  ======  =============================================================  ==============
+========  =============  ======  =====  ============================
+Address   Name           Access  Width  Reset value
+========  =============  ======  =====  ============================
+0x00      ``ID``         RO      16     0x4B46
+0x01      ``CONFIG``     RO      16     0x1602 at L = 2
+0x02      ``STATUS``     RO      16     0x0000
+0x03      ``ERR_COUNT``  RO      16     0x0000
+0x04      ``ERR_TAG``    RO      16     0x0000
+0x05      ``ERR_CLEAR``  WO      16     none, reads 0x0000
+========  =============  ======  =====  ============================
 
-A core reset clears ``ERR_COUNT``, ``STATUS[1]`` and ``ERR_TAG``. Other addresses read 0. Writes to
-them and to read-only registers are ignored, and the frame is still marked done.
+Addresses 0x06 to 0xFF are unmapped and read 0. A write to a read-only register or an unmapped
+address changes nothing, and its frame still leaves marked done. A write to ``ERR_CLEAR`` requests
+a clear whatever its data. No register changes when it is read.
+
+``ID`` and ``CONFIG`` are constants of the ring node. ``STATUS``, ``ERR_COUNT`` and ``ERR_TAG``
+are read from a shadow on the ring side (section 7.5), so a read shows a recent value of the
+``clk`` domain rather than the present one. What a read returns around each reset is given in
+section 7.6.
+
+The fields of each register are given below. Reserved bits read 0.
+
+===================  ===============  ==========  =========================================================
+Bits                 Field            Reset       Meaning
+===================  ===============  ==========  =========================================================
+``ID[15:0]``         ``ID``           0x4B46      Identifier of the design.
+
+``CONFIG[3:0]``      ``LANES``        L           Lanes per partition (L), 1 to 4.
+
+``CONFIG[7:4]``      reserved         0
+
+``CONFIG[15:8]``     ``LATENCY``      18 + SLOTS  Edges from the acceptance of an atom to the loading of
+                                                  its force register (section 3.2).
+
+``STATUS[0]``        ``PHASE``        0           1 in the LOAD phase and 0 in the GATHER phase
+                                                  (section 5).
+
+``STATUS[1]``        ``TAG_VALID``    0           1 once an atom in error has been counted since the last
+                                                  clear or core reset. ``ERR_TAG`` then holds its tag.
+
+``STATUS[2]``        ``GATHER_BUSY``  0           1 while an accepted atom has not yet had its force
+                                                  register loaded. It rises at the edge that accepts an
+                                                  atom and falls at the edge that loads the force
+                                                  register of the last atom accepted.
+
+``STATUS[3]``        ``LOAD_BUSY``    0           1 while a row is in one of the top's three stations. It
+                                                  rises at the edge that accepts a row and falls at the
+                                                  third edge after the last row accepted.
+
+``STATUS[15:4]``     reserved         0
+
+``ERR_COUNT[15:0]``  ``COUNT``        0           Atoms in error since the last clear or core reset. The
+                                                  count stops at 0xFFFF and never wraps.
+
+``ERR_TAG[15:0]``    ``TAG``          0           Tag of the first atom in error since the last clear or
+                                                  core reset, valid while ``STATUS[1]`` is 1 (section
+                                                  7.4).
+
+``ERR_CLEAR[15:0]``  none             none        A write of any value clears ``ERR_COUNT`` and
+                                                  ``STATUS[1]`` (section 7.4). A read returns 0.
+===================  ===============  ==========  =========================================================
+
+``CONFIG`` reads 0x1A01, 0x1602, 0x1503 and 0x1404 at L = 1, 2, 3 and 4.
 
 7.4 Error counting
 ------------------
 
 An atom is in error when any of the 64 words that it reads has odd parity. Its force still leaves,
 computed from the words as read. ``ERR_COUNT`` counts atoms in error, once each however many of
-their words fail. The first atom in error after a clear sets ``STATUS[1]`` and leaves its tag in
-``ERR_TAG``, and later atoms in error change only the count. An atom's error is counted at the
-edge at which its force register loads (A + LATENCY for an atom accepted at edge A).
+their words fail. An atom's error is counted at the edge at which its force register loads
+(A + LATENCY for an atom accepted at edge A). The first atom in error after a clear or a core
+reset sets ``STATUS[1]`` and leaves its tag in ``ERR_TAG``, and later atoms in error change only
+the count. Once the count has reached 0xFFFF, further errors leave ``ERR_COUNT``, ``STATUS[1]`` and
+``ERR_TAG`` unchanged.
 
-A clear (a write to ``ERR_CLEAR``) and an error can meet at one ``clk`` edge. The clear acts first,
-and the error then counts. ``ERR_COUNT`` is then 1, ``STATUS[1]`` is 1 and ``ERR_TAG`` holds that
-atom's tag. Around a core reset a clear can act late, or twice, as section 6.1 states.
+A clear acts at one ``clk`` edge (section 7.5), where it sets ``ERR_COUNT`` and ``STATUS[1]`` to 0.
+It removes every error counted before that edge, including those counted after the write. When an
+error is counted at the same edge, the clear acts first and the error then counts, so
+``ERR_COUNT`` is 1, ``STATUS[1]`` is 1 and ``ERR_TAG`` holds that atom's tag. Around a core reset
+a clear can act late, or twice, as section 6.1 states.
+
+The value of ``ERR_TAG`` after a clear, until the next atom in error, is not established. The RTL
+keeps the previous tag, and the reference model gives 0. A checker should therefore compare
+``ERR_TAG`` only while ``STATUS[1]`` is 1, or after a core reset with no error since, when it is 0.
 
 7.5 Crossing and freshness
 --------------------------
 
 ``STATUS``, ``ERR_COUNT`` and ``ERR_TAG`` are read from a shadow on the ring side, refreshed
 continuously by a four-phase request and acknowledge handshake with two-flop synchronizers on each
-side. The ``clk`` side serves a request at one edge, at which a clear carried by the request acts.
-At the next edge it loads a holding register with the values that stood after the serving edge,
-any error at that edge included, and raises its acknowledge. The holding register has 36 meaningful
-bits (``STATUS[3:0]``, ``ERR_COUNT`` and ``ERR_TAG``), has no reset and is loaded only in this way.
-The ring side copies it into the shadow when it sees the acknowledge. A write to ``ERR_CLEAR`` sets
-a ring-side clear flag, which the next request to be raised carries. A request that is already high
-when the clear is written does not carry it.
+side. The ``clk`` side serves a request at one edge, called the serving edge, at which a clear
+carried by the request acts. At the next edge it loads a holding register with the values that
+stood after the serving edge, any error at that edge included, and raises its acknowledge. The
+holding register has 36 meaningful bits (``STATUS[3:0]``, ``ERR_COUNT`` and ``ERR_TAG``), has no
+reset and is loaded only in this way. The ring side copies it into the shadow when it sees the
+acknowledge, and raises the next request once the acknowledge has fallen.
 
-A read returns values that stood in the ``clk`` domain at one ``clk`` edge within the 16
-``ring_clk`` periods before its header arrived. A read whose header arrives 16 or more ``ring_clk``
-periods after the last byte of a write to ``ERR_CLEAR`` returns the cleared state and any errors
-counted since. This rule is suspended around each reset as sections 6.1 and 6.2 state.
+A read takes its value from the shadow when its address byte is handled, and both data bytes come
+from that value. A write to ``ERR_CLEAR`` sets a ring-side clear flag, and the flag is carried by
+the first request raised at or after edge w + 2, where w is the edge that samples the last byte of
+the write. A request raised earlier does not carry it, even if it is still waiting. Writes made
+before the flag is carried give one clear.
 
-These bounds are the ones to verify against. As built, the values stood at a ``clk`` edge at most
-about seven ``ring_clk`` periods before the header was sampled, and a header sampled 10 or more
-periods after the last byte of a write to ``ERR_CLEAR`` returns the cleared state.
+The following bounds are the ones to verify against:
+
+- A read returns values that stood in the ``clk`` domain after one serving edge within the 16
+  ``ring_clk`` periods before its header was sampled.
+- A read whose header is sampled 16 or more ``ring_clk`` periods after the last byte of a write to
+  ``ERR_CLEAR`` returns the cleared state and any errors counted since.
+
+These bounds are suspended around each reset, as sections 6.1, 6.2 and 7.6 state. As built, the
+values stood at a ``clk`` edge at most about seven ``ring_clk`` periods before the header was
+sampled, and a header sampled 10 or more periods after the last byte of a write to ``ERR_CLEAR``
+returns the cleared state.
+
+7.6 Ring accesses and core events
+---------------------------------
+
+The outcome of each case in which a ring access and an event of the ``clk`` domain meet on one
+register is listed below. Edges of ``clk`` around a core reset are counted after ``rst_n`` falls,
+as in section 6.1, with N the number of edges that sample it low. Edge max(N, 4) + 37 is then the
+first serving edge after the reset. Edges of ``ring_clk`` around a ring reset are counted as in
+section 6.2.
+
++--------------------------------------------------+-------------------------------------------------------+
+| Case                                             | Outcome                                               |
++==================================================+=======================================================+
+| Read of ``STATUS``, ``ERR_COUNT`` or ``ERR_TAG`` | The value that stood after one serving edge, within   |
+| while the ``clk`` domain changes it              | the bound of section 7.5. A shadow refresh between    |
+|                                                  | the two data bytes cannot tear it.                    |
++--------------------------------------------------+-------------------------------------------------------+
+| Reads of two of these registers in separate      | Each read has its own serving edge, so the two need   |
+| frames                                           | not agree (for example ``ERR_COUNT`` 0 and then       |
+|                                                  | ``STATUS[1]`` = 1). The four bits of ``STATUS``       |
+|                                                  | always come from one edge.                            |
++--------------------------------------------------+-------------------------------------------------------+
+| Error counted at a serving edge                  | It is in the value read from that refresh. An error   |
+|                                                  | at the next edge is not, and appears at the next      |
+|                                                  | refresh.                                              |
++--------------------------------------------------+-------------------------------------------------------+
+| Read of ``ERR_COUNT`` as it reaches 0xFFFF       | A count from one edge, never a wrapped one. Errors at |
+|                                                  | 0xFFFF change neither ``ERR_COUNT``, ``STATUS[1]``    |
+|                                                  | nor ``ERR_TAG``.                                      |
++--------------------------------------------------+-------------------------------------------------------+
+| Read of ``ERR_COUNT`` or ``ERR_TAG`` as a new    | No register clears on a read, so the error counts as  |
+| error is counted                                 | usual.                                                |
++--------------------------------------------------+-------------------------------------------------------+
+| Write to a read-only register or an unmapped     | The write is ignored and the ``clk`` domain updates   |
+| address while the ``clk`` domain updates it      | the register as usual. The frame leaves marked done.  |
++--------------------------------------------------+-------------------------------------------------------+
+| Write to ``ERR_CLEAR`` and an error at the       | The clear acts first and the error then counts.       |
+| serving edge that carries the clear              | ``ERR_COUNT`` is 1, ``STATUS[1]`` is 1, ``ERR_TAG``   |
+|                                                  | holds that atom's tag, and the refresh of that edge   |
+|                                                  | shows these values.                                   |
++--------------------------------------------------+-------------------------------------------------------+
+| Errors after a write to ``ERR_CLEAR`` and before | Removed by the clear.                                 |
+| the serving edge that carries it                 |                                                       |
++--------------------------------------------------+-------------------------------------------------------+
+| Write to ``ERR_CLEAR`` while ``ERR_COUNT`` is    | ``ERR_COUNT`` becomes 0, or 1 with an error at the    |
+| 0xFFFF                                           | serving edge.                                         |
++--------------------------------------------------+-------------------------------------------------------+
+| Write to ``ERR_CLEAR`` while a request is        | The clear waits for the next request, within the      |
+| already raised                                   | bound of section 7.5.                                 |
++--------------------------------------------------+-------------------------------------------------------+
+| Second write to ``ERR_CLEAR``                    | One clear if the flag of the first has not yet been   |
+|                                                  | carried, and a second clear at a later serving edge   |
+|                                                  | otherwise.                                            |
++--------------------------------------------------+-------------------------------------------------------+
+| Read of ``ID`` or ``CONFIG`` during or after a   | The constant value.                                   |
+| core reset                                       |                                                       |
++--------------------------------------------------+-------------------------------------------------------+
+| Read of ``STATUS``, ``ERR_COUNT`` or ``ERR_TAG`` | The value that stood after a serving edge no later    |
+| with its header sampled after ``rst_n`` falls    | than edge 3. It can include an error counted at edge  |
+| and before edge max(N, 4) + 37                   | 2 or 3 for an atom whose force the reset dropped. It  |
+|                                                  | does not yet show the reset, it is never torn, and it |
+|                                                  | need not meet the bound of section 7.5.               |
++--------------------------------------------------+-------------------------------------------------------+
+| The same, with its header sampled less than 16   | Either the value of the previous row or one that      |
+| ``ring_clk`` periods after edge max(N, 4) + 37   | stood after the reset, with any errors counted since. |
++--------------------------------------------------+-------------------------------------------------------+
+| Clear written before a core reset and not yet    | It acts at edge max(N, 4) + 37 or at the next         |
+| acknowledged, or written during the reset or     | serving edge, as section 6.1 states, and removes      |
+| its hold-off                                     | the errors counted after the reset before it acts.    |
++--------------------------------------------------+-------------------------------------------------------+
+| Clear served just before a core reset            | It can act a second time at edge max(N, 4) + 37       |
+|                                                  | (section 6.1).                                        |
++--------------------------------------------------+-------------------------------------------------------+
+| Read of any register with its header sampled     | Dropped with the frame. The node forwards no byte     |
+| from edge 1 after ``ring_rst_n`` falls to edge 2 | sampled at these edges (section 6.2).                 |
+| after it rises                                   |                                                       |
++--------------------------------------------------+-------------------------------------------------------+
+| Read of ``STATUS``, ``ERR_COUNT`` or ``ERR_TAG`` | 0 until the first refresh after the ring reset,       |
+| after a ring reset alone                         | whatever the ``clk`` domain holds. A header sampled   |
+|                                                  | 16 or more ``ring_clk`` periods after edge 1 of the   |
+|                                                  | rise meets the bound of section 7.5.                  |
++--------------------------------------------------+-------------------------------------------------------+
+| Frame in flight at a node's ring reset           | The frame is cut. Bytes already forwarded leave, and  |
+|                                                  | the cut bytes arrive downstream as 0x00 (section      |
+|                                                  | 6.2).                                                 |
++--------------------------------------------------+-------------------------------------------------------+
+| Write to ``ERR_CLEAR`` just before a ring reset  | The clear acts if the request that carries it is      |
+|                                                  | raised by edge 2 after ``ring_rst_n`` falls, and is   |
+|                                                  | lost otherwise. This holds when no core reset or its  |
+|                                                  | hold-off delays the request (next row).               |
++--------------------------------------------------+-------------------------------------------------------+
+| Ring reset while a request that carries a clear  | Not established. The ring reset can withdraw the      |
+| waits for edge max(N, 4) + 37 after a core       | clear flag within one ``clk`` period of the serving   |
+| reset                                            | edge. The clear can then act, be lost, or act on      |
+|                                                  | only some bits of ``ERR_COUNT``, ``STATUS[1]`` and    |
+|                                                  | ``ERR_TAG``.                                          |
++--------------------------------------------------+-------------------------------------------------------+
 
 8 Requests that meet
 ====================
@@ -393,64 +552,46 @@ periods after the last byte of a write to ``ERR_CLEAR`` returns the cleared stat
 Each case in which two requests can meet on one address or resource is listed below with its
 outcome.
 
-================================================  ==================================================
-Case                                              Outcome
-================================================  ==================================================
-Both valids rise in one idle GATHER cycle         The atom is accepted at edge A and the row at
-                                                  A + LATENCY + 1 (A + 22 at L = 2).
-
-Both valids rise in one idle LOAD cycle           The row is accepted at edge E and the atom at
-                                                  E + 5 at the earliest.
-
-Both valids held high through a core reset        The row goes first (section 6.1).
-
-``grid_valid`` while atoms are in flight          No atom is accepted after that edge. The row is
-                                                  accepted after the change to LOAD. If
-                                                  ``grid_valid`` falls before the change, atoms are
-                                                  accepted again.
-
-``atom_valid`` while rows arrive                  The atom waits for an edge at which ``grid_valid``
-                                                  is low, then for the last row to be written. It is
-                                                  accepted 5 edges after the last row at the
-                                                  earliest.
-
-``grid_valid`` again after ``grid_ready`` has     ``grid_ready`` stays low. The phase changes to
-fallen, with an atom waiting                      GATHER, the atom is accepted first, and the row
-                                                  follows that atom's force (section 5).
-
-Two rows to one address                           They are written in arrival order, and the later
-                                                  row wins.
-
-Read and write of one bank                        Cannot occur, since the phases never overlap.
-
-A row, then an atom that reads it                 An atom accepted after the change to GATHER reads
-                                                  every row accepted before.
-
-Clear and error at one ``clk`` edge               The clear acts first and the error then counts
-                                                  (section 7.4).
-
-Two or more atoms in error                        ``ERR_TAG`` keeps the first. ``ERR_COUNT`` counts
-                                                  each and saturates at 0xFFFF.
-
-Several bad words in one atom                     The atom counts once.
-
-Ring read while the shadow is refreshed           Both data bytes come from one value.
-
-Ring write to a read-only or unused address       Ignored, and the frame leaves marked done.
-
-Frame bit set inside a frame                      The cut frame is abandoned and the new one starts.
-
-Frame in flight at a node's ring reset            The frame is cut. Bytes already forwarded leave,
-                                                  and the cut bytes arrive downstream as 0x00
-                                                  (section 6.2).
-
-Clear pending at a core reset, or written during  Acts at edge max(N, 4) + 37 or at the next
-the reset or the hold-off                         request served, and removes errors counted after
-                                                  the reset before it acts. A clear served just
-                                                  before the reset can act again (section 6.1).
-
-Write to ``ERR_CLEAR`` just before a ring reset   Lost if not yet carried to the ``clk`` side.
-
-Core reset during a ring read                     The read returns a whole value, old or new, never
-                                                  a mix of the two.
-================================================  ==================================================
++-----------------------------------------------+----------------------------------------------------+
+| Case                                          | Outcome                                            |
++===============================================+====================================================+
+| Both valids rise in one idle GATHER cycle     | The atom is accepted at edge A and the row at      |
+|                                               | A + LATENCY + 1 (A + 23 at L = 2).                 |
++-----------------------------------------------+----------------------------------------------------+
+| Both valids rise in one idle LOAD cycle       | The row is accepted at edge E and the atom at      |
+|                                               | E + 5 at the earliest.                             |
++-----------------------------------------------+----------------------------------------------------+
+| Both valids held high through a core reset    | The row goes first (section 6.1).                  |
++-----------------------------------------------+----------------------------------------------------+
+| ``grid_valid`` while atoms are in flight      | No atom is accepted after that edge. The row is    |
+|                                               | accepted after the change to LOAD. If              |
+|                                               | ``grid_valid`` falls before the change, atoms are  |
+|                                               | accepted again.                                    |
++-----------------------------------------------+----------------------------------------------------+
+| ``atom_valid`` while rows arrive              | The atom waits for an edge at which ``grid_valid`` |
+|                                               | is low, then for the last row to be written. It is |
+|                                               | accepted 5 edges after the last row at the         |
+|                                               | earliest.                                          |
++-----------------------------------------------+----------------------------------------------------+
+| ``grid_valid`` again after ``grid_ready`` has | ``grid_ready`` stays low. The phase changes to     |
+| fallen, with an atom waiting                  | GATHER, the atom is accepted first, and the row    |
+|                                               | follows that atom's force (section 5).             |
++-----------------------------------------------+----------------------------------------------------+
+| Two rows to one address                       | They are written in arrival order, and the later   |
+|                                               | row wins.                                          |
++-----------------------------------------------+----------------------------------------------------+
+| Read and write of one bank                    | Cannot occur, since the phases never overlap.      |
++-----------------------------------------------+----------------------------------------------------+
+| A row, then an atom that reads it             | An atom accepted after the change to GATHER reads  |
+|                                               | every row accepted before.                         |
++-----------------------------------------------+----------------------------------------------------+
+| Two or more atoms in error                    | ``ERR_TAG`` keeps the first. ``ERR_COUNT`` counts  |
+|                                               | each and saturates at 0xFFFF.                      |
++-----------------------------------------------+----------------------------------------------------+
+| Several bad words in one atom                 | The atom counts once.                              |
++-----------------------------------------------+----------------------------------------------------+
+| Frame bit set inside a frame                  | The cut frame is abandoned and the new one starts. |
++-----------------------------------------------+----------------------------------------------------+
+| A ring access and a ``clk`` event on one      | As listed in section 7.6.                          |
+| register                                      |                                                    |
++-----------------------------------------------+----------------------------------------------------+
