@@ -84,10 +84,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 # places in the strip through global placement (station_anchor.tcl). With
 # the middle station alone held (run T08), setup after the tree missed by
 # 61.1 ps at SS, on pair sums that the placer had drawn 250 um from their
-# column stations; with all five held (run T09) it met by 15.7 ps.
+# column stations; with all five held (run T09) it met by 15.7 ps. The
+# grid-load pin registers (pins) are held below their pins.
 # The top's own chains are stitched once the cells have their places and
 # before they are legalized, so that repair sees the scan wires.
-export STATION_ANCHORS       = launch middle pair0 pair1 final
+export STATION_ANCHORS       = launch middle pair0 pair1 final pins
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/station_anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 
@@ -159,7 +160,8 @@ $(TOP_RESULTS)/3_3_place_gp.odb:          $(SLOW_LIB_FILES) $(FAST_LIB_FILES)
 $(TOP_RESULTS)/3_3_place_gp.odb:          $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) \
                                           $(TOP_FLOW)/scan_stitch.tcl
 $(TOP_RESULTS)/3_5_place_dp.odb:          $(POST_DETAIL_PLACE_TCL)
-$(TOP_RESULTS)/4_1_cts.odb:               $(PRE_CTS_TCL) $(POST_CTS_TCL) $(COMMON_FLOW)/slvt_limit.tcl
+$(TOP_RESULTS)/4_1_cts.odb:               $(PRE_CTS_TCL) $(POST_CTS_TCL) $(COMMON_FLOW)/slvt_limit.tcl \
+                                          $(TOP_FLOW)/partition_clock.tcl
 $(TOP_RESULTS)/5_1_grt.odb:               $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)
 $(TOP_RESULTS)/5_2_route.odb:             $(PRE_DETAIL_ROUTE_TCL)
 $(TOP_LOGS)/6_report.log:                 $(PRE_FINAL_REPORT_TCL)

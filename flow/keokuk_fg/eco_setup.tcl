@@ -4,6 +4,117 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Partition clock balance
+# ----------------------------------------------------------------------------
+
+# The partition branch is balanced after the tree on placement estimates,
+# and its long wires come out of routing different: in run T09 the
+# partitions' registers were clocked from 491.6 to 597.0 ps at SS in flat
+# timing, against 542.6 ps for the top's. On the extracted wires, whole
+# buffers ahead of each partition's clk pin are added or taken out until
+# its registers lie within half a buffer of the top's at SS, and the flavour
+# of the two buffers nearest the pin then takes up the rest, judged by the
+# larger offset of SS and FF. The balance
+# buffers sit beside the pin, so the nets that change are a few um long.
+source [file join $::env(PROJECT_ROOT) flow keokuk_fg partition_clock.tcl]
+report_balance "Routed"
+
+set balance_cell      BUFx4_ASAP7_75t_L
+set balance_step      24.0
+set balance_tolerance 3.0
+set balance_added     0
+set balance_removed   0
+
+proc pin_driver {pin} {
+  set net [[[ord::get_db_block] findITerm $pin] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc bypass_buffer {inst} {
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# Whole buffers
+for {set round 0} {$round < 8} {incr round} {
+  set changed 0
+  dict for {pin offset} [partition_offsets slow] {
+    if {$offset < -$balance_step / 2} {
+      insert_buffer -buffer_cell $balance_cell -load_pins [list [get_pins $pin]] \
+        -buffer_name clock_rebalance_$balance_added -net_name clock_rebalance_${balance_added}_net
+      [[[ord::get_db_block] findITerm $pin] getNet] setSigType CLOCK
+      incr balance_added
+      set changed 1
+    } elseif {$offset > $balance_step / 2} {
+      set driver [pin_driver $pin]
+      if {$driver eq "" || ![string match clock_*balance_* [$driver getName]]} {
+        utl::warn FLW 1125 [format "%s is %.1f ps late with no balance buffer left to take out" $pin $offset]
+        continue
+      }
+      bypass_buffer $driver
+      incr balance_removed
+      set changed 1
+    }
+  }
+  if {!$changed} break
+}
+
+# Flavours of the two buffers nearest the pin, every pairing tried
+proc balance_error {pin} {
+  return [expr {max(abs([dict get [partition_offsets slow] $pin]), abs([dict get [partition_offsets fast] $pin]))}]
+}
+
+set flavours {L R SL}
+set balance_swapped 0
+foreach pin [partition_pins] {
+  set offset [balance_error $pin]
+  if {$offset <= $balance_tolerance} continue
+  set near [pin_driver $pin]
+  set buffers [list $near]
+  foreach iterm [[[$near findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match clock_* [[$iterm getInst] getName]]} {
+      lappend buffers [$iterm getInst]
+    }
+  }
+  set stems {}
+  foreach inst $buffers {
+    regexp {^(.*_ASAP7_75t_)} [[$inst getMaster] getName] -> stem
+    lappend stems $stem
+  }
+  set best [list $offset [lmap inst $buffers { [$inst getMaster] getName }]]
+  foreach first $flavours {
+    foreach second [lrange $flavours 0 [expr {[llength $buffers] > 1 ? 2 : 0}]] {
+      set masters [lrange [list [lindex $stems 0]$first [lindex $stems 1]$second] 0 [expr {[llength $buffers] - 1}]]
+      foreach inst $buffers master $masters {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+      }
+      set trial [balance_error $pin]
+      if {$trial < [lindex $best 0]} { set best [list $trial $masters] }
+    }
+  }
+  foreach inst $buffers master [lindex $best 1] {
+    if {[[$inst getMaster] getName] ne $master} { incr balance_swapped }
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+  }
+}
+utl::info FLW 1126 "Partition clock balance: $balance_added buffers added, $balance_removed taken out,\
+  $balance_swapped flavour swaps"
+report_balance "Balanced on the routed wires"
+
+# ----------------------------------------------------------------------------
 # Clock leaf nets
 # ----------------------------------------------------------------------------
 

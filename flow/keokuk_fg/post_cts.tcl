@@ -26,8 +26,8 @@ set block [ord::get_db_block]
 # a root below the clock pin, one buffer for each pair of columns, one a
 # column at the strip's south edge, and a leaf above each partition's clock
 # pin, in the strip for the north row and in the row channel for the south
-# row. All eight pins see the same four cells and differ by the wire down
-# over the north row, which the balance below takes up.
+# row. All eight pins see the same cells and differ by the wire down over
+# the north row, which the balance below takes up.
 set ::branch_cell [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc branch_buffer {name input_net x y} {
@@ -56,15 +56,40 @@ if {[llength $column_x] % 2} {
   utl::error FLW 970 "partition branch expects an even number of columns, found [llength $column_x]"
 }
 
+# Runs of the trunk longer than the spacing below are repeated. Unrepeated,
+# the 145 um runs from the root to each half and the 72 um runs from a half
+# to its columns took 55 to 140 ps each at SS in run T09 and differed by up
+# to 45 ps between runs of the same length, as the router put them on
+# different layers; balanced at SS, the partitions then spread by 75 ps at
+# FF, where wires keep their delay and buffers halve theirs.
+set ::trunk_spacing [expr {48.0 * [$block getDbUnitsPerMicron]}]
+set ::trunk_repeaters 0
+
+proc trunk_run {name input_net x_from x_to y} {
+  set segments [expr {max(1, int(ceil(abs($x_to - $x_from) / $::trunk_spacing)))}]
+  set net $input_net
+  for {set step 1} {$step < $segments} {incr step} {
+    set x [expr {$x_from + ($x_to - $x_from) * $step / double($segments)}]
+    set net [branch_buffer ${name}_repeater$step $net $x $y]
+    incr ::trunk_repeaters
+  }
+  return $net
+}
+
 set root_x [[[$block findBTerm clk] getBBox] xCenter]
-set root_net [branch_buffer clock_partition_root [[$block findBTerm clk] getNet] $root_x [expr {$trunk_y + 2 * $row_height}]]
+set root_y [expr {$trunk_y + 2 * $row_height}]
+set root_net [branch_buffer clock_partition_root [[$block findBTerm clk] getNet] $root_x $root_y]
 set half [expr {[llength $column_x] / 2}]
 foreach side {0 1} {
   set side_x [lrange $column_x [expr {$side * $half}] [expr {($side + 1) * $half - 1}]]
-  set side_net [branch_buffer clock_partition_half$side $root_net \
-    [expr {([lindex $side_x 0] + [lindex $side_x end]) / 2}] [expr {$trunk_y + $row_height}]]
+  set half_x [expr {([lindex $side_x 0] + [lindex $side_x end]) / 2}]
+  set half_y [expr {$trunk_y + $row_height}]
+  set run_net [trunk_run clock_partition_half$side $root_net $root_x $half_x $root_y]
+  set side_net [branch_buffer clock_partition_half$side $run_net $half_x $half_y]
   foreach x $side_x {
-    set column_net [branch_buffer clock_partition_column[lsearch $column_x $x] $side_net $x $trunk_y]
+    set column [lsearch $column_x $x]
+    set run_net [trunk_run clock_partition_column$column $side_net $half_x $x $half_y]
+    set column_net [branch_buffer clock_partition_column$column $run_net $x $trunk_y]
     foreach entry [dict get $columns $x] {
       lassign $entry top inst
       lassign [[$inst findITerm clk] getAvgXY] found leaf_x
@@ -72,82 +97,12 @@ foreach side {0 1} {
     }
   }
 }
+utl::info FLW 971 "Partition branch: $::trunk_repeaters trunk repeaters"
 
 global_connect
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-# Partition insertion delay
-# ----------------------------------------------------------------------------
-
-# The partition view gives its clock tree as min_ and max_clock_tree_path arcs
-# on clk. The mean of the max arcs' rise and fall lies within 3 ps of the
-# partition's own mean register arrival at SS and FF, so a partition register
-# is taken to see its clk pin plus that figure.
-proc partition_insertion {corner} {
-  set suffix [dict get {slow _slow.lib fast _fast.lib} $corner]
-  set files  [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
-  foreach path $files {
-    if {![string match *bank_partition$suffix $path]} continue
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    set clock_pin [string range $text [string first {pin("clk")} $text] end]
-    set arc [string range $clock_pin [string first max_clock_tree_path $clock_pin] end]
-    if {![regexp {cell_rise[^"]*"([-0-9.]+)".*?cell_fall[^"]*"([-0-9.]+)"} $arc -> rise fall]} {
-      utl::error FLW 964 "no max_clock_tree_path on clk in $path"
-    }
-    return [expr {($rise + $fall) / 2.0}]
-  }
-  utl::error FLW 965 "no $corner Liberty view of bank_partition"
-}
-
-# ORFS sources this hook inside a procedure, so the figures are global.
-set ::partition_insertion [dict create]
-foreach corner {slow fast} {
-  dict set ::partition_insertion $corner [partition_insertion $corner]
-}
-
-# ----------------------------------------------------------------------------
-# Arrivals
-# ----------------------------------------------------------------------------
-
-proc partition_pins {} {
-  set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "bank_partition"} {
-      lappend pins [$inst getName]/clk
-    }
-  }
-  return [lsort -dictionary $pins]
-}
-
-# Midway between early and late arrival of the rising edge, in ps
-proc pin_arrival {name corner} {
-  set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  set times [::clock_arrival::at_vertex $vertex rise 1]
-  return [expr {[dict get $times clk $corner] * 1e12}]
-}
-
-# Partition register arrival less top register mean, per partition
-proc partition_offsets {corner} {
-  set top_mean [mean_clock_arrival clk $corner]
-  set offsets {}
-  foreach pin [partition_pins] {
-    dict set offsets $pin [expr {[pin_arrival $pin $corner] + [dict get $::partition_insertion $corner] - $top_mean}]
-  }
-  return $offsets
-}
-
-proc report_balance {label} {
-  foreach corner {slow fast} {
-    set offsets [partition_offsets $corner]
-    set values [dict values $offsets]
-    utl::info FLW 966 [format "%s, %s: top registers %.1f ps, partition insertion %.1f ps, partition registers %+.1f to %+.1f ps from the top's" \
-      $label $corner [mean_clock_arrival clk $corner] [dict get $::partition_insertion $corner] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  }
-}
+source [file join $::env(PROJECT_ROOT) flow keokuk_fg partition_clock.tcl]
 
 report_balance "Tree built"
 

@@ -62,12 +62,14 @@ set stations [dict create \
   middle [list {^u_bcast_station/bcast_(?:data|valid)\M} -1 $middle 4.0] \
   pair0  [list $pair_pattern 0 [pair_channel 0] 4.0] \
   pair1  [list $pair_pattern 1 [pair_channel 1] 4.0] \
-  final  [list {^u_reduction/(?:final_(?:operand|parity|valid)\M|sum\[\d+\]|sum_parity\M|sum_valid\M)} -1 $middle 26.0]]
+  final  [list {^u_reduction/(?:final_(?:operand|parity|valid)\M|sum\[\d+\]|sum_parity\M|sum_valid\M)} -1 $middle 22.5]]
 
 # The held registers, for global_place_post.tcl in the same session
 set ::station_anchored {}
 
-set anchors [expr {[info exists ::env(STATION_ANCHORS)] ? $::env(STATION_ANCHORS) : "launch middle pair0 pair1 final"}]
+set anchors [expr {[info exists ::env(STATION_ANCHORS)] ? $::env(STATION_ANCHORS) : "launch middle pair0 pair1 final pins"}]
+set pin_station [expr {"pins" in $anchors}]
+set anchors [lsearch -all -inline -not -exact $anchors pins]
 
 # Rows by their south edge, with their origin, site width and orientation
 set all_rows {}
@@ -79,7 +81,7 @@ set all_rows [lsort -integer -index 0 -unique $all_rows]
 
 foreach station $anchors {
   if {![dict exists $stations $station]} {
-    utl::error FLW 1145 "unknown station $station in STATION_ANCHORS (launch, middle, pair0, pair1, final)"
+    utl::error FLW 1145 "unknown station $station in STATION_ANCHORS (launch, middle, pair0, pair1, final, pins)"
   }
   lassign [dict get $stations $station] pattern pair centre rise
 
@@ -138,4 +140,84 @@ foreach station $anchors {
   utl::info FLW 1142 [format "Station %s: %d registers held in %d rows at x = %.1f um +- %.1f, y from %.1f um" \
     $station $count [llength $kept] [expr {$centre / double($dbu)}] [expr {$box_width / 2}] \
     [expr {$y_low / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Grid pin registers
+# ----------------------------------------------------------------------------
+
+# The grid-load pin registers belong under their own pins at the middle of
+# the north edge. In run T09 the placer left 28 of them away from the pins,
+# and one of them, u_load_dist/pin_data[27], was clocked 47.8 ps from the
+# port registers' mean against the 47.2 ps allowed. Each register is held
+# below its pin, in the first of the strip's northernmost rows that has
+# room at that x; pin_valid, which no pin feeds, goes to their middle.
+set pin_rows 8
+
+proc port_behind {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [lindex $bterms 0] }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+if {$pin_station} {
+  set placed {}
+  set unplaced {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
+    if {![regexp {^u_load_dist/pin_(?:data|row|valid)\M} [string map {\\ {}} [$inst getName]]]} continue
+    set port ""
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D"} { set port [port_behind $iterm] }
+    }
+    if {$port eq ""} {
+      lappend unplaced $inst
+      continue
+    }
+    lappend placed [list [[$port getBBox] xCenter] $inst]
+  }
+  if {[llength $placed] == 0} {
+    utl::error FLW 1146 "no grid pin register found behind a port"
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set centre [lindex $placed [expr {[llength $placed] / 2}] 0]
+  foreach inst $unplaced {
+    lappend placed [list $centre $inst]
+  }
+
+  set top_rows [lrange [lsort -integer -decreasing -index 0 $all_rows] 0 [expr {$pin_rows - 1}]]
+  set row_end [lrepeat $pin_rows -1]
+  foreach entry $placed {
+    lassign $entry x inst
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$x - $width / 2}]
+    set done 0
+    for {set row 0} {$row < $pin_rows} {incr row} {
+      lassign [lindex $top_rows $row] row_y row_x site orient row_east
+      set start [expr {max($x, [lindex $row_end $row])}]
+      set start [expr {$row_x + (($start - $row_x + $site - 1) / $site) * $site}]
+      if {$start - $x > 4 * $width} continue
+      $inst setOrient $orient
+      $inst setLocation $start $row_y
+      $inst setPlacementStatus FIRM
+      lappend ::station_anchored $inst
+      lset row_end $row [expr {$start + $width}]
+      set done 1
+      break
+    }
+    if {!$done} {
+      utl::error FLW 1147 "no room below the pins for [$inst getName] in $pin_rows rows"
+    }
+  }
+  utl::info FLW 1142 [format "Station pins: %d registers held below their pins in the top %d rows" \
+    [llength $placed] $pin_rows]
 }
