@@ -62,10 +62,10 @@ figures for each value are given in the following table. Latency and its reserve
 =====  =========================  =================  ================  ===============
 L      Cycles per atom (SLOTS)    Latency (cycles)   Reserve (cycles)  Atoms in flight
 =====  =========================  =================  ================  ===============
-1      8                          25                 3                 4
-2      4                          21                 7                 6
-3      3                          20                 8                 7
-4      2                          19                 9                 10
+1      8                          26                 2                 4
+2      4                          22                 6                 6
+3      3                          21                 7                 7
+4      2                          20                 8                 10
 =====  =========================  =================  ================  ===============
 
 L = 1 misses the throughput target of four cycles per atom. L is therefore chosen from 2 to 4, once,
@@ -81,8 +81,31 @@ L      Partition cells   Difference to 24,000
 4      40,537            +16,537
 =====  ================  ====================
 
-L = 2 lies nearest 24,000 and keeps four cycles an atom, and it is the chosen value. The cell count
-of the top is measured at its first synthesis.
+L = 2 lies nearest 24,000 and keeps four cycles an atom, and it is the chosen value.
+
+The top's first synthesis (commit fc8c7b5, the netlist of run T01) gave 30,267 cells against the
+16,000 that the plan estimated, and 30,267 is the top's planned size from then on. The count of
+each unit is given below. It comes from the same RTL synthesized with its hierarchy kept, which
+gives the same total.
+
+=================================  ======  ===========================================
+Unit                               Cells   Content
+=================================  ======  ===========================================
+``u_weight_unit``, three axes      13,254  B-spline weights of x, y and z, launch
+``u_charge_scale``                 8,404   product of sum and charge, rounding
+``u_reduction``                    4,547   column, pair and final stations
+``u_load_dist``                    1,663   grid pin register and two stations
+``u_atom_queue``                   1,260   atom register, charges and tags in flight
+``u_ring_node``                    392     ring frames and register reads
+``u_status_regs``                  358     error count and tag, crossing to the ring
+``u_bcast_station``                320     middle station of the broadcast
+resets and glue                    69      synchronizers, reset tree, port gates
+total                              30,267
+=================================  ======  ===========================================
+
+The estimate of 16,000 left out most of charge scaling and of the weight axes. Later RTL changes
+move the count a little (the final station of section 5.1 adds 200 registers), and each run
+record gives its own.
 
 2 Floorplan
 ===========
@@ -463,10 +486,11 @@ Edge                      Level       Stage
 11 + SLOTS (15)           partition   lane sum, ``psum`` port register
 12 + SLOTS (16)           top         column stations, the two partial sums of each column registered
 13 + SLOTS (17)           top         pair stations, columns 0 and 1, columns 2 and 3
-14 + SLOTS (18)           top         final sum, charge Booth-recoded into a register
-15 + SLOTS (19)           top         product of sum and charge, as two carry-save rows
-16 + SLOTS (20)           top         add, rounding (+2048) and saturation
-17 + SLOTS (21)           top         force output register at the west pins
+14 + SLOTS (18)           top         final station, the two pair sums registered
+15 + SLOTS (19)           top         final sum, charge Booth-recoded into a register
+16 + SLOTS (20)           top         product of sum and charge, as two carry-save rows
+17 + SLOTS (21)           top         add, rounding (+2048) and saturation
+18 + SLOTS (22)           top         force output register at the west pins
 ========================  ==========  ==================================================================
 
 The atom register loads whenever ``atom_valid`` is high, so that the late accept drives only
@@ -481,7 +505,11 @@ The partial sum of a partition is registered at its ``psum`` port 6 + SLOTS edge
 broadcast port register (14, 10, 9 and 8 at L = 1 to 4). The hop from the partition pins, over the
 north row for a south partition, leaves no room for a 33-bit adder at the column station. The
 column station therefore only registers the two partial sums of its column, and each pair station
-adds four partial sums through two carry-save levels and one 33-bit adder.
+adds four partial sums through two carry-save levels and one 33-bit adder. The final station, at
+the middle of the strip, registers the two pair sums as they arrive and adds them at the next edge,
+so that the hop from a pair station and the 33-bit carry chain each have a cycle. In run T09, with
+both in one cycle, that stage took 821 ps from clock to data at SS and missed setup by 60.4 ps
+after routing.
 
 5.2 Load pipeline
 -----------------
@@ -496,14 +524,14 @@ edge 4. One row can be accepted per cycle.
 The latency is the edge at which the force register loads less the edge at which the atom is
 accepted (A). It is the same for every atom:
 
-    latency = LATENCY = 17 + SLOTS = 21 cycles at L = 2.
+    latency = LATENCY = 18 + SLOTS = 22 cycles at L = 2.
 
 The force register loads at edge A + LATENCY, and ``force_valid`` is high in the cycle after it. The
 testbench's figure ``latency_cycles`` is counted in the same way. The atom register loads at edge 0.
 The top then adds four edges before the partition (1 to 4), the partition 7 + SLOTS (5 to 11 +
-SLOTS) and the top six after it (12 + SLOTS to 17 + SLOTS), which gives 4 + 7 + 6 + SLOTS. The limit
-is 28 cycles, which leaves a reserve of 28 - 17 - SLOTS cycles (7 at L = 2, 3 at L = 1) for stations
-that placed timing may call for. A station added to a bus is added on the path to each partition,
+SLOTS) and the top seven after it (12 + SLOTS to 18 + SLOTS), which gives 4 + 7 + 7 + SLOTS. The
+limit is 28 cycles, which leaves a reserve of 28 - 18 - SLOTS cycles (6 at L = 2, 2 at L = 1) for
+stations that placed timing may call for. One cycle of the reserve went to the final station. A station added to a bus is added on the path to each partition,
 and all atoms keep one latency.
 
 6 Sizes and margins
@@ -676,7 +704,7 @@ SLVT cells                 at most 25% at each level                          pr
 static IR drop             0.7% partition, 2.3% top, 3% per rail in all       sign-off at both levels
 channels                   at most 10 um                                      floorplan check
 port budgets               met in flat timing with extracted parasitics       flat timing across both levels
-cells                      about 24,000 a partition, 16,000 at the top        first synthesis
+cells                      about 24,000 a partition, 30,267 at the top        first synthesis (section 1.2)
 =========================  =================================================  ==============================================
 
 The results measured so far, apart from the synthesis counts of section 1.2, are listed below with
