@@ -164,7 +164,7 @@ C4    minor      The phase table disagreed with its prose.       The table has a
                  After the last row at E, with ``atom_valid``    ``grid_ready`` has fallen, which stays  while the load drains with an
                  high and ``grid_valid`` low at E + 1,           low until the phase becomes GATHER at   atom waiting and checks the atom
                  ``grid_ready`` falls and stays low even if      the first edge with no row in the       at exactly E + 5 and the row at
-                 ``grid_valid`` rises again at E + 2, where the  top's three stations. The prose and     exactly E + 27.
+                 ``grid_valid`` rises again at E + 2, where the  top's three stations. The prose and     exactly E + LATENCY + 6.
                  table kept it high. The phase becomes GATHER    the example agree on E + 4 and E + 5
                  at E + 4 and the earliest atom is accepted at   (Keokuk-FG Interface, section 5).
                  E + 5. The row then waits for that atom's
@@ -177,3 +177,36 @@ core reset for N = 1 to 5, the margin of the hold-off, the ring reset edges, the
 and the pin counts, and the SRAM power.
 
 A later change to the architecture is reviewed in the same way and its findings are added here.
+
+2 Review of the final station
+=============================
+
+The reduction's final station was split into an operand register and the final sum after run T09
+(22 cycles of latency instead of 21). The change was reviewed from the requirements, the
+specification and the interface document alone, in the same way as the plan. The findings are
+listed below.
+
+====  =========  ==============================================  ======================================  ================================
+No.   Severity   Failing case                                    Fix                                     Covered by
+====  =========  ==============================================  ======================================  ================================
+F1    moderate   The specification's table of measured results   The row gives 22 cycles from the        ``workload`` at commit 1f15dad
+                 still gave 21 cycles from a run before the      function run of the changed RTL. Run    (``bench_latency_cycles`` 22,
+                 change, and the 60.4 ps miss of T09 sat beside  T09 is named as the one-cycle design,   spread 0), run T11.
+                 T09's +2.05 ps after its ECO without saying     which met only with useful skew on 22
+                 which design each figure timed.                 registers.
+
+F2    minor      The design review still gave E + 27 as the      The record gives E + LATENCY + 6,       ``phases``
+                 edge at which ``phases`` expects a waiting row  which is what the testbench checks
+                 (E + 28 at 22 cycles).                          (E + 28 at L = 2).
+
+F3    minor      The place of the final-sum register was not     The specification places it at the      Run T11, flat timing of the
+                 stated. At the west end beside charge scaling,  middle and puts the hop to the west     partial-force return.
+                 the stage would hold the carry chain and a      end in the product stage.
+                 190 to 290 um hop.
+====  =========  ==============================================  ======================================  ================================
+
+The cases worked through that held were the latency, reserve and atoms in flight at L = 1 to 4,
+the depth of the charge and tag queue at L = 3 and 4, the edge numbers of every station, the
+``CONFIG`` values, the phase sequences in both directions, the core reset for N = 1, 4 and 10
+(every station clears on the same edge, so the four-cycle stretch still covers the added one), the
+budgets of the two new stages, and the 33-bit range of the tree.

@@ -509,7 +509,10 @@ adds four partial sums through two carry-save levels and one 33-bit adder. The f
 the middle of the strip, registers the two pair sums as they arrive and adds them at the next edge,
 so that the hop from a pair station and the 33-bit carry chain each have a cycle. In run T09, with
 both in one cycle, that stage took 821 ps from clock to data at SS and missed setup by 60.4 ps
-after routing.
+after routing, and it met only once the ECO had delayed the clocks of 22 final-sum registers. The
+final sum is registered at the middle of the strip as well, and the hop from there to charge
+scaling at the west end falls in the product stage (16 + SLOTS), which also Booth-selects and
+compresses the rows.
 
 5.2 Load pipeline
 -----------------
@@ -713,8 +716,9 @@ the run that produced each. Figures that rest on the SRAM's typical-only model a
 =========================  ============================  =====================================================
 Item                       Result                        Run
 =========================  ============================  =====================================================
-latency                    21 cycles                     ``workload``, ``signoff run signoff/keokuk_fg.toml
-                                                         --only design,bench`` at commit 83d8637
+latency                    22 cycles, spread 0           ``workload``, ``signoff run signoff/keokuk_fg.toml
+                                                         --only lock,design,bench,coverage,mutants`` at
+                                                         commit 1f15dad
 partition placed cells     21,412, 1,557 scan flops      first placement of the partition, ORFS base variant
 partition setup at SS      WNS +16.2 ps, TNS 0           same placement, with OCV, uncertainty and scan
                                                          flops (estimate)
