@@ -14,7 +14,7 @@ TOP_ECO_RESULTS   = build/keokuk_fg/results/asap7/keokuk_fg/eco
 EARLY_VIEWS       = $(ROOT)/build/bank_partition/early_views
 
 .PHONY: check cases fourstate function partition_place top_synth top_place \
-        early partition_signoff top_signoff flat signoff stamps_restore stamps_record clean
+        early views partition_signoff top_signoff flat signoff stamps_restore stamps_record clean
 
 # ----------------------------------------------------------------------------
 # CI: the checks that every landing runs
@@ -68,6 +68,12 @@ top_place: partition_place
 # ----------------------------------------------------------------------------
 
 PARTITION_VIEWS = build/bank_partition/views
+
+# Hand-off views of both levels: GDS, abstract, Liberty and SPEF by corner,
+# netlist, SDC by mode
+views: stamps_restore
+	$(MAKE) -C flow/bank_partition views
+	$(MAKE) -C flow/keokuk_fg views
 
 partition_signoff: stamps_restore
 	$(MAKE) -C flow/bank_partition views

@@ -49,6 +49,8 @@ views: final
 	$(VIEW_RUN) VIEW_CORNER=SS RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_SS
 	$(VIEW_RUN) VIEW_CORNER=TT RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_TT
 	$(VIEW_RUN) VIEW_CORNER=FF RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_FF
+	$(VIEW_RUN) VIEW_MODE=func RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_func
+	$(VIEW_RUN) VIEW_MODE=shift RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_shift
 	$(VIEW_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/scan_trace.tcl RUN_LOG_NAME_STEM=7_scan_trace
 	cp $(RESULTS)/6_final.v   $(VIEWS_DIR)/bank_partition.v
 	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/bank_partition.gds

@@ -88,6 +88,10 @@ views: eco
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_TT
 	$(VIEW_RUN) VIEW_CORNER=FF VIEW_LIBS_FF=$(PARTITION_LIB)_fast.lib \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_FF
+	$(VIEW_RUN) VIEW_MODE=func VIEW_LIBS_TT=$(PARTITION_LIB)_typical.lib \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_func
+	$(VIEW_RUN) VIEW_MODE=shift VIEW_LIBS_TT=$(PARTITION_LIB)_typical.lib \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=7_sdc_shift
 	$(VIEW_RUN) RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/scan_trace.tcl RUN_LOG_NAME_STEM=7_scan_trace
 	cp $(FINAL_RESULTS)/6_final.v   $(FINAL_DIR)/keokuk_fg.v
 	cp $(FINAL_RESULTS)/6_final.gds $(FINAL_DIR)/keokuk_fg.gds
