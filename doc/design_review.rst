@@ -210,3 +210,29 @@ the depth of the charge and tag queue at L = 3 and 4, the edge numbers of every 
 ``CONFIG`` values, the phase sequences in both directions, the core reset for N = 1, 4 and 10
 (every station clears on the same edge, so the four-cycle stretch still covers the added one), the
 budgets of the two new stages, and the 33-bit range of the tree.
+
+3 Weaknesses found since
+========================
+
+The following were found by working cases through the RTL and the reference model while the
+register map was completed, W1 also in a simulation harness that is not part of the repository.
+Neither is fixed, and no test of the repository covers either.
+
+====  =========  ==============================================  ======================================  ================================
+No.   Severity   Failing case                                    Fix                                     Covered by
+====  =========  ==============================================  ======================================  ================================
+W1    moderate   A clear is written to ``ERR_CLEAR``, a core     None yet. The clear flag must be held   No test. In the harness the
+                 reset makes its request wait for the hold-off,  until the handshake has completed, or   flag fell 0.132 ns before a
+                 and ``ring_rst_n`` falls within one ``clk``     be synchronized with the request.       serving edge. The harness does
+                 period before the serving edge. The ``clk``                                             not model metastability.
+                 side still sees the synchronized request and
+                 samples ``request_clear`` while it falls, so
+                 ``ERR_COUNT``, ``STATUS[1]`` and ``ERR_TAG``
+                 can each take a different clear.
+
+W2    minor      After a clear, the reference model sets         None yet. The model is to keep the      No test reads ``ERR_TAG``
+                 ``ERR_TAG`` to 0, where the RTL and the         stored tag, as the RTL does.            between a clear and the next
+                 interface keep the stored tag (meaningful only                                          error.
+                 while ``STATUS[1]`` is 1).
+====  =========  ==============================================  ======================================  ================================
+
