@@ -5,52 +5,146 @@ Keokuk-FG Integration Notes
 1 Design
 ========
 
-Keokuk-FG is placed once in each of the 16 nodes of the accelerator die. It is a hard block of
-582.336 x 288.09 um, long side east-west, whose outline is fixed at RTL freeze. Its signal pins lie
-on the west edge (atoms, forces, register ring, scan and core reset) and the north edge (grid load
-and ``clk``). The block contains eight copies of one hardened partition, which the chip integrator
-does not handle separately. Signals route on M1 to M7 and power on M8 and M9, and chip wiring passes
-around the block. The ports and their behaviour are specified in the Keokuk-FG Interface.
+Keokuk-FG is the force-gather subsystem of a molecular dynamics accelerator, built in ASAP7 for a
+core clock of 1.06 GHz and placed once in each of the 16 nodes of the die. It is a hard block of
+582.336 x 288.09 um, long side east-west, with its signal pins on the west and north edges and its
+supply pins on M9. A strip of top logic 50.22 um high runs along the north edge, and below it stand
+eight copies of one hardened partition, ``bank_partition`` (136.512 x 112.32 um), in four columns
+and two rows.
 
 2 Hand-off views
 ================
 
-The views handed over are listed below. The repository's Makefile builds all of them from a clean
-checkout. None has been built yet, and this section will give their figures once they have.
+Both levels are handed over. The chip places ``keokuk_fg`` as one block, and the partition's views
+serve flat timing across both levels and the top's own sign-off. ``make views`` builds every view
+from a clean checkout, the partition first (``make -C flow/bank_partition views``) and then the top
+(``make -C flow/keokuk_fg views``). ``make signoff`` runs the same two targets before its checks.
+The views are build results, and none of them is committed.
 
-=======================  ===================================  ==================================
-View                     ``keokuk_fg``                        ``bank_partition``
-=======================  ===================================  ==================================
-GDS                      yes                                  yes
-LEF abstract             yes                                  yes
-Liberty timing view      SS, TT and FF, one per corner        SS, TT and FF, one per corner
-netlist (Verilog)        yes                                  yes
-SPEF                     one per corner                       one per corner
-SDC                      ``func`` and ``shift``               ``func`` and ``shift``
-=======================  ===================================  ==================================
+The views of each level are listed below with their folder, the target that writes them and the run
+that last wrote them.
 
-Each Liberty view is written in a session with one corner loaded, so that the fast view carries
-fast clock-to-output figures. The views of a hardened level rest on the SRAM's typical-only model,
-so their SRAM timing and power are estimates. The bus plan is in the Keokuk-FG Specification,
-section 7, and the ring register map in the Keokuk-FG Interface, section 7.3.
+====================  =====================================  ===================================
+View                  ``bank_partition``                     ``keokuk_fg``
+====================  =====================================  ===================================
+folder                ``build/bank_partition/views/``        ``build/keokuk_fg/final/``
+make target           ``make views``, which runs             ``make views``, which runs
+                      ``make -C flow/bank_partition views``  ``make -C flow/keokuk_fg views``
+last written by       run T06 (a rebuild that repeated       run T09, from the result of its ECO
+                      run P04)
+GDS                   ``bank_partition.gds``                 ``keokuk_fg.gds``
+LEF abstract          ``bank_partition.lef``                 ``keokuk_fg.lef``
+Liberty, SS           ``bank_partition_slow.lib``            ``keokuk_fg_slow.lib``
+Liberty, TT           ``bank_partition_typical.lib``         ``keokuk_fg_typical.lib``
+Liberty, FF           ``bank_partition_fast.lib``            ``keokuk_fg_fast.lib``
+Verilog netlist       ``bank_partition.v``                   ``keokuk_fg.v``
+SPEF, one per corner  ``bank_partition_SS.spef``,            ``keokuk_fg_SS.spef``,
+                      ``_TT.spef`` and ``_FF.spef``          ``_TT.spef`` and ``_FF.spef``
+SDC, ``func``         ``bank_partition_func.sdc``            ``keokuk_fg_func.sdc``
+SDC, ``shift``        ``bank_partition_shift.sdc``           ``keokuk_fg_shift.sdc``
+scan chains           ``bank_partition_scan_chains.txt``     ``keokuk_fg_scan_chains.txt``
+====================  =====================================  ===================================
+
+The partition has one abstract, and it serves all eight positions. Every copy stands in R0 with its
+pins at the same place, and no bus needs a feedthrough. The top's views are written from the
+database that its ECO repaired (variant ``eco``), with the partition's view of the same corner
+loaded.
+
+Each Liberty view is written in a session with one corner loaded, so that the fast view carries fast
+clock-to-output figures. It is written from the flow's constraints without their
+``set_driving_cell``, which the top would otherwise count twice, and with ``scan_en`` left free so
+that the view keeps the shift arcs. ASAP7 has one set of extraction rules, so the three SPEF files
+of a level hold the same parasitics. The SDC of each mode is read from ``constraints/`` on the final
+database with typical parasitics and written out as plain SDC, with every port delay resolved, so
+that it can be read without the project's own Tcl procedures. The mode SDC step was added to the
+views after run T09, and no recorded run has written these two files yet.
+
+The SRAM (``fakeram_256x64``) has a typical view only, which timing uses at every corner with a
+derate of 10%. Every SRAM timing and power figure in these views is therefore an estimate. The top's
+Liberty view, and every top figure below that times the partitions through their Liberty view, is an
+estimate at the partition boundary. The bus plan is given in the Keokuk-FG Specification, section 7,
+and the ring register map in the Keokuk-FG Interface, section 7.3.
 
 3 Clocks and resets
 ===================
 
-``clk`` must be supplied at 943 ps (1.06 GHz) at the middle of the north edge. The block's timing
-allows 30 ps of uncertainty for setup and 10 ps for hold, which must cover the jitter and skew of
-the chip's clock at that pin. The block's clock insertion delay is given by its Liberty view and is
-to be measured. ``ring_clk`` runs at 5.0 ns, asynchronous to ``clk``, with any phase relation
-between them. In shift mode both clocks run at 5.0 ns.
+3.1 Clocks
+----------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and independent. The block synchronizes
-both assertion and release. No sequencing between them and no relation to a clock edge is needed,
-but the ring master must hold back or resend its frames around a ring reset (section 7). The
-registers take a synchronous reset, and the clock of a domain must therefore run while its reset is
-held low. A reset must last at least two periods of its domain's clock to be certain of taking
-effect. The ports stay closed for a few cycles after a core reset is released, and the exact edges
-are given in the Keokuk-FG Interface, section 6. In ``scan_mode`` the reset synchronizers are
-bypassed, and each reset input acts on its registers directly.
+The block has two clocks, listed below with their pins and periods.
+
+==============  ====================================  ==========  ==========
+Clock           Pin                                   ``func``    ``shift``
+==============  ====================================  ==========  ==========
+``clk``         north edge, x = 291.18 um, M5         943 ps      5.0 ns
+``ring_clk``    west edge, y = 286.10 um, M6          5.0 ns      5.0 ns
+==============  ====================================  ==========  ==========
+
+``ring_clk`` is asynchronous to ``clk``, with any phase relation between them. The block's timing
+allows 30 ps of uncertainty for setup and 10 ps for hold, which must cover the jitter and skew of
+the chip's clocks at these pins. On-chip variation is 5% on cells and nets.
+
+The insertion delays below are those of run T09, the latest run that wrote hand-off views. Run T10
+took the clock tree of T09 through routing again and wrote no views. Liberty figures are those of
+the rising edge, on which every register is clocked. The partition rows give the delay from the
+partition's ``clk`` pin to its own registers, from its views of run T06.
+
+==========================================  ===============  =======  ===============  ===========================
+Figure (ps)                                 SS               TT       FF               Source
+==========================================  ===============  =======  ===============  ===========================
+``clk``, ``max_clock_tree_path``            583.4            326.4    279.2            top Liberty, run T09,
+                                                                                       estimate
+``clk``, ``min_clock_tree_path``            297.3            236.7    201.2            top Liberty, run T09,
+                                                                                       estimate
+``ring_clk``, ``max_clock_tree_path``       58.5             44.3     36.3             top Liberty, run T09
+``ring_clk``, ``min_clock_tree_path``       53.4             40.2     32.6             top Liberty, run T09
+``clk``, mean at the top's registers        542.6            not run  327.8            flat timing, run T09
+``clk``, mean at partition registers        491.6 to 597.0   not run  312.5 to 387.9   flat timing, run T09
+partition, ``max_clock_tree_path``          168.9            129.0    106.5            partition Liberty, run T06
+partition, ``min_clock_tree_path``          131.9            96.1     75.8             partition Liberty, run T06
+==========================================  ===============  =======  ===============  ===========================
+
+The top's tree is rooted in the middle of the strip and balances the eight partition clock pins
+against the partition's insertion delay. After the tree of run T09 the flow had balanced the
+partition clock pins to within 20 ps. On the routed wires the partitions' mean arrivals spread over
+105.4 ps at SS, from ``u_part6`` (earliest) to ``u_part1`` (latest). The port budget misses of
+section 8 follow that spread.
+
+3.2 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active low and independent, one for each clock
+domain. Each is synchronized in its own domain on assertion and on release, so no sequencing between
+them and no relation to a clock edge is needed. A reset must be held low for at least two periods of
+its domain's clock, and that clock must run while it is low, because every register takes a
+synchronous reset. In ``scan_mode`` both synchronizers are bypassed and each reset input acts on its
+registers directly.
+
+What a reset of one domain alone does is specified in the Keokuk-FG Interface, section 6, and is
+summarized below. Edge 1 is the first edge of the domain's clock that samples the new level, and N
+is the number of ``clk`` edges that sample ``rst_n`` low.
+
+==============  ================================================  ================================================
+Reset alone     In its own domain                                 In the other domain
+==============  ================================================  ================================================
+``rst_n``       From edge 3 after the fall, no transfer           The ring goes on forwarding bytes and executing
+                completes and ``force_valid`` is low. Atoms in    requests. ``STATUS``, ``ERR_COUNT`` and
+                flight are dropped, and rows in flight may be     ``ERR_TAG`` read their last values from before
+                lost, each one whole. SRAM contents are kept.     the reset until the ``clk`` side serves requests
+                The phase returns to GATHER, and ``ERR_COUNT``,   again, at edge max(N, 4) + 37 after the fall.
+                ``ERR_TAG`` and ``STATUS[1]`` are cleared. The
+                first transfer is possible at edge
+                max(6, 10 - N) after the rise.
+
+``ring_rst_n``  Bytes sampled on ``ring_in`` are dropped from     The ``clk`` domain is not affected. Gather, load
+                edge 1 after the fall through edge 2 after the    and error counting go on.
+                rise. ``ring_out_data`` and ``ring_out_frame``
+                are 0 from edge 2 after the fall to edge 4 after
+                the rise. A frame passing through the node is
+                cut, and its cut bytes arrive downstream as
+                0x00. ``STATUS``, ``ERR_COUNT`` and ``ERR_TAG``
+                read 0 until the first refresh after release.
+==============  ================================================  ================================================
 
 4 Stencil convention
 ====================
@@ -60,21 +154,20 @@ dispatcher sends coordinates in units of the node's grid spacing, unsigned with 
 fraction bits, with 0 <= x, y < 32 and z taken modulo 16. For each coordinate the stencil's base
 point is floor(c) - 3, taken modulo the grid's size in that dimension, and weight w_i of the order-4
 B-spline belongs to point base + i. The node's grid of 32 x 32 x 16 points is periodic in all three
-dimensions. A stencil that crosses an edge wraps to the opposite edge. The k-space unit must index
-its field points (X, Y, Z) on the same grid, with the same origin.
+dimensions, and a stencil that crosses an edge wraps to the opposite edge. The k-space unit must
+index its field points (X, Y, Z) on the same grid, with the same origin.
 
 The block computes each force component as the charge times the interpolated field component and
 applies no sign of its own. The k-space unit must therefore deliver the field components with the
-sign and scale that give the force. The exact formats are in the Keokuk-FG Specification,
-section 4.
+sign and scale that give the force. The formats are given in the Keokuk-FG Specification, section 4.
 
 5 Grid parity and loading
 =========================
 
-Each 64-bit grid word carries even parity over the whole word. The k-space unit sets bit 63 to make
-the XOR of all 64 bits 0. The block stores each word as given and checks parity on each read. A word
-with bad parity still contributes its value as read, and the atom that read it is counted in
-``ERR_COUNT`` and, if it is the first since the last clear, reported in ``ERR_TAG``.
+Each 64-bit grid word carries even parity over the whole word, and the k-space unit sets bit 63 so
+that the XOR of all 64 bits is 0. The block stores each word as given and checks parity on each
+read. A word with bad parity still contributes its value as read. The atom that read it is counted
+in ``ERR_COUNT`` and, if it is the first since the last clear, reported in ``ERR_TAG``.
 
 A full grid is 4,096 rows, which can be sent in any order at one row per cycle. Rows to the same
 address are written in arrival order. Atoms are not accepted while rows are being loaded, and rows
@@ -83,65 +176,252 @@ are not accepted while atoms are in flight (Keokuk-FG Interface, section 5).
 6 Scan
 ======
 
-The block is timed in two modes. In ``func``, ``scan_en`` and ``scan_mode`` are held at 0. In
-``shift``, both are 1, both clocks run at 5.0 ns, and each port has 2.0 ns each way. The chains are
-listed below.
+In ``func``, ``scan_en`` and ``scan_mode`` are held at 0. In ``shift`` both are 1, both clocks run
+at 5.0 ns, and each top port has 2.0 ns each way. Every register is on a chain except the reset
+synchronizers and the stages of the two-flop synchronizers. ASAP7's scan flops have an inverted
+output only. Each chain therefore links QN to SI, and a chain of n flops inverts the shifted data n
+times. Each ``scan_out`` bit of the top is ANDed with ``scan_mode`` and is 0 in ``func``.
 
-=========  ===========================  ============  =========================================
-Chains     ``scan_in`` / ``scan_out``   Clock         Registers
-=========  ===========================  ============  =========================================
-32         [4p + c], p = 0 to 7,        ``clk``       chain c (0 to 3) of partition ``u_part{p}``
-           c = 0 to 3
-6          [37:32]                      ``clk``       registers of the top on ``clk``
-1          [38]                         ``ring_clk``  registers of the register ring
-=========  ===========================  ============  =========================================
+The chains are listed below from the scan chain files of the views, those of run T06 for the
+partition and of run T09 for the top.
 
-Each chain holds at most about 1,000 flops, and its length will be listed here once the chains are
-stitched. ASAP7's scan flops have an inverted output only, so a chain of n flops inverts the shifted
-data n times. The reset synchronizers and the stages of the two-flop synchronizers are on no chain.
-Each ``scan_out`` bit is ANDed with ``scan_mode`` and is 0 in ``func``.
+==================  ======  =========================  ============  ==================================
+Level               Chains  ``scan_in``, ``scan_out``  Clock         Flops in each chain
+==================  ======  =========================  ============  ==================================
+``bank_partition``  4       [0] to [3]                 ``clk``       389 ([0] to [2]) and 390 ([3])
+``keokuk_fg``       32      [4p + c], p = 0 to 7,      ``clk``       chain c of ``u_part{p}``, 389
+                            c = 0 to 3                               (c = 0 to 2) or 390 (c = 3), with
+                                                                     no flop of the top
+``keokuk_fg``       6       [37:32]                    ``clk``       567 ([32], [33], [35], [36]) and
+                                                                     568 ([34], [37])
+``keokuk_fg``       1       [38]                       ``ring_clk``  78
+==================  ======  =========================  ============  ==================================
+
+A partition holds 1,557 scan flops, and the top's 39 chains hold 15,938. The shift simulation
+(``scripts/scan_shift_sim.py``) passed through the 4 chains of the partition in run T06 and through
+all 39 chains of the top in run T09, with the partitions' 32 chains run through the partition's
+netlist view.
 
 7 Register ring
 ===============
 
 The register ring runs through the 16 nodes in the order that the die wires them. A frame sent by
-the ring master with hop h in its header is executed by the node h + 1 places downstream. The first
-node after the master has hop 0. Each node delays a byte by two ``ring_clk`` cycles, and a frame
-returns to the master 32 ``ring_clk`` cycles after it left, plus the master's own delay. A returned
-frame marked done was executed, unless a ring reset cut it. A request that returns still marked as a
-request, with its hop reduced by 16, had a hop of 16 or more and was executed by no node. The frame
-format and registers are in the Keokuk-FG Interface, section 7.
+the ring master with hop h in its header is executed by the node h + 1 places downstream, so the
+first node after the master has hop 0. Each node delays a byte by two ``ring_clk`` cycles, and a
+frame returns to the master 32 ``ring_clk`` cycles after it left, plus the master's own delay. A
+returned frame marked done was executed, unless a ring reset cut it. A request that returns still
+marked as a request, with its hop reduced by 16, had a hop of 16 or more and was executed by no
+node. The frame format and the registers are given in the Keokuk-FG Interface, section 7.
 
 A ring reset of one node cuts any frame that is passing through it. The bytes already forwarded go
-on, and the rest arrive downstream as 0x00 in a well-formed frame, so a cut read can return 0x0000
-and a cut write request can execute at its target as a write of 0x0000. The ring master must keep
-the ring idle through the ring reset of any node, or discard every frame in flight when it resets a
-node and send each one again. The exact edges are given in the Keokuk-FG Interface, section 6.2.
+on, and the rest arrive downstream as 0x00 in a well-formed frame. A cut read can therefore return
+0x0000, and a cut write request can execute at its target as a write of 0x0000. The ring master must
+keep the ring idle through the ring reset of any node, or discard every frame in flight when it
+resets a node and send each one again. The exact edges are given in the Keokuk-FG Interface,
+section 6.2.
 
 8 Port budgets
 ==============
 
 The top's port budgets are given with its ports in the Keokuk-FG Interface, section 2.1. The
-partition's budgets are listed below. They give the top about two thirds of the period at each
-partition port (Keokuk-FG Specification, section 6.4) and count from the mean clock arrival at the
-partition's port registers.
+partition's budgets follow from the Keokuk-FG Specification, section 6.4. The top carries the long
+wire of each bus and gets about two thirds of the 943 ps period at the partition ports, which is
+629 ps. The partition keeps 943 - 629 - 30 = 284 ps, less setup or clock-to-output, which holds a
+register next to the pin and a short wire. The hold budgets are a minimum input delay of 20 ps and a
+minimum output delay of 0. In ``shift`` each port has half the 5.0 ns period, 2.5 ns each way, and
+the inputs keep the hold budget of 20 ps because the same top stations drive them. ``rst_n`` and
+``part_id`` are timed like the other inputs.
 
-=====================================  =========  ========  ========
-Partition ports                        Mode       Max (ps)  Min (ps)
-=====================================  =========  ========  ========
-inputs, input delay                    ``func``   629       20
-``psum_*`` outputs, output delay       ``func``   629       0
-every port, each way                   ``shift``  2500      0
-=====================================  =========  ========  ========
+Every delay counts from the mean clock arrival at the partition's registers (SRAMs left out), as the
+constraints take it (``at_mean_arrival``) and as flat timing computes it for each copy. The
+partition's own sign-off measured a port skew of 8.5 ps at its port registers (run P04). The budgets
+are listed below for each port group and mode. The delay is the input delay of an input and the
+output delay of an output. Drivers and loads are those of ``set_driving_cell`` and ``set_load`` in
+the partition's constraints. Pin positions are those of the partition's abstract (run T06), measured
+from its west edge. Every signal pin is 0.024 x 0.192 um on M5 at the north edge, and ``clk`` is at
+x = 68.27 um.
 
-The partition is closed against these budgets and the top is timed with the partition's Liberty
-view. Flat timing across both levels with extracted parasitics must then meet them on each bus.
++------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
+| Ports            | Driver or load    | Pins (north     | Mode      | Delay | Hold | Met in flat timing,   |
+|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run T09 (margin,      |
+|                  |                   | in um)          |           |       |      | late / early, ps)     |
++==================+===================+=================+===========+=======+======+=======================+
+| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | no, -1.3 / -19.5      |
+| ``bcast_valid``, |                   |                 +-----------+-------+------+-----------------------+
+| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,869.7 / +0.5  |
++------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
+| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | no, -18.2 / -21.0     |
+| ``load_valid``,  |                   | and 68.65 to    +-----------+-------+------+-----------------------+
+| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | no, +1,852.8 / -1.0   |
+| ``load_data``    |                   |                 |           |       |      |                       |
++------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
+| ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | no, -67.6 / +8.2      |
+|                  |                   |                 +-----------+-------+------+-----------------------+
+|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,803.4 / +28.2 |
++------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
+| ``part_id``      | BUFx4_ASAP7_75t_R | 18.59 to 19.40  | ``func``  | 629   | 20   | constant, tied at     |
+|                  |                   |                 |           |       |      | the top               |
+|                  |                   |                 +-----------+-------+------+-----------------------+
+|                  |                   |                 | ``shift`` | 2,500 | 20   | constant, tied at     |
+|                  |                   |                 |           |       |      | the top               |
++------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
+| ``scan_en``      | BUFx4_ASAP7_75t_R | 16.76           | ``func``  | 629   | 20   | not judged, held at 0 |
+|                  |                   |                 +-----------+-------+------+-----------------------+
+|                  |                   |                 | ``shift`` | 2,500 | 20   | constant, held at 1   |
++------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
+| ``scan_in``      | BUFx4_ASAP7_75t_R | 16.91 to 17.34  | ``func``  | 629   | 20   | not judged in         |
+|                  |                   |                 |           |       |      | ``func``              |
+|                  |                   |                 +-----------+-------+------+-----------------------+
+|                  |                   |                 | ``shift`` | 2,500 | 20   | no, -157.6 / +46.8    |
++------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
+| Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +79.0 / +10.0    |
+| ``psum_valid``,  |                   |                 +-----------+-------+------+-----------------------+
+| ``psum_data``    |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,265.0 / +10.0 |
++------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
+| ``scan_out``     | 10 fF             | 17.48 to 17.92  | ``func``  | 629   | 0    | not judged in         |
+|                  |                   |                 |           |       |      | ``func``              |
+|                  |                   |                 +-----------+-------+------+-----------------------+
+|                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,241.8 / +22.4 |
++------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
+
+The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run T09 after
+its ECO, with the current script, at SS and FF in both modes. Each partition copy carries the
+partition's extracted parasitics. In every row the worst late margin lies at SS and the worst early
+margin at FF, and those are the figures given. The column is replaced with the figures of each later
+top run.
+
+Flat timing judges a budget at the partition's cells on each port net. An input meets it when its
+latest arrival, counted from that copy's mean clock arrival, is no later than the input delay, and
+its earliest arrival no earlier than the hold budget. An output must change no later than the period
+less the output delay and the 30 ps setup uncertainty (284 ps in ``func``, 2,470 ps in ``shift``),
+and no earlier than its hold budget plus the 10 ps hold uncertainty. In ``shift`` the script holds
+inputs to an earliest arrival of 0 ps, where the partition's constraints give 20 ps. Against 20 ps
+the broadcast and grid-load inputs of ``u_part1`` would miss by 19.5 and 21.0 ps in ``shift``, as
+they do in ``func``. The specification gives the scan ports no budget in ``func``, and flat timing
+does not judge them there. The partition's constraints still hold them to the functional budget. The
+row bits ``load_addr[4]``, ``[8]`` and ``[9]`` are read by no cell of the partition, because the top
+decodes them.
+
+In run T09 the late misses lie at ``u_part4`` (broadcast and grid load) and ``u_part3`` (``rst_n``),
+and the early misses at ``u_part1``, whose registers are clocked latest (597.0 ps at SS). The worst
+setup of the whole flat design is -2.5 ps at SS in ``func``, and the worst hold +3.8 ps at FF. The
+worst slack of each bus through the partition ports is given in the Keokuk-FG Specification,
+section 7.
+
+The partition's constraints, ``constraints/bank_partition.func.sdc`` and
+``constraints/bank_partition.shift.sdc``, are the machine-readable form of these budgets. They are
+handed over as ``bank_partition_func.sdc`` and ``bank_partition_shift.sdc`` with every figure
+resolved. The partition is closed against them, and the top is timed with the partition's Liberty
+view. Flat timing across both levels with extracted parasitics must then meet them on every bus.
 
 9 Power
 =======
 
-The block is fed from a bump array on M9, with the bumps of each rail at a pitch of 40 um or less.
-Its static IR drop is at most 3% per rail, 0.7% within a partition and 2.3% in the top, measured
-from the bumps. Any drop outside the block comes on top of this. In sign-off each of the 64 SRAMs
-counts at 2.5 mW on top of its Liberty figures. The block's power at the sustained rate is to be
-measured on the routed design with the activity of the testbench's workload run.
+The block is fed from a bump array on its M9 straps. The bumps of each rail must be at a pitch of
+40 um or less (Keokuk-FG Specification, section 8), and the top's sign-off takes its sources at bump
+sites 40 um apart on each rail, in a checkerboard, with pads of 16 um. The power grid of each level
+is listed below. Pitches are those of one VDD and VSS pair.
+
+==================  ==========  ==========  ==========  ==================================================
+Level               Layer       Width (um)  Pitch (um)  Use
+==================  ==========  ==========  ==========  ==================================================
+``bank_partition``  M1, M2      0.018       0.54        cell rails, doubled on M2
+``bank_partition``  M5          0.120       5.4         straps between the rails and M6
+``bank_partition``  M5          0.120       2.7         straps over each SRAM, to its M4 supply pins
+``bank_partition``  M6          0.288       5.4         straps and the supply pins, 21 for each net
+``keokuk_fg``       M1, M2      0.018       0.54        cell rails
+``keokuk_fg``       M5, M6      0.120,      5.4         straps in the strip and the row channel
+                                0.288
+``keokuk_fg``       M7          0.288       5.4         straps over the whole die, joining each
+                                                        partition's M6 pins
+``keokuk_fg``       M8, M9      1.6         10.8        mesh over the whole die, M9 being the supply pins
+==================  ==========  ==========  ==========  ==================================================
+
+Static IR drop is limited to 3% per rail. The drops of the two levels add, and the limit is shared
+as 0.7% within a partition and 2.3% in the top. In sign-off each SRAM counts at 2.5 mW on top of
+what its Liberty gives. Any drop outside the block comes on top of the 3%.
+
+The latest figures are listed below with the run that produced them. Power is that of
+``runs/signoff.csv``, and IR drop that of the run records. Both rest on the SRAM's typical-only
+model and are estimates.
+
+==============================  ==============  ==============================  ============
+Figure                          Limit           Result                          Run
+==============================  ==============  ==============================  ============
+partition power                                 33.8 mW, of which the SRAMs     P04
+                                                24.6 mW
+top power, partitions included                  298.5 mW                        T09
+partition static IR drop        0.7%            0.33% (2.3 mV) on VDD           P04
+top static IR drop              2.3%            1.77% (12.4 mV) on VDD,         T09
+                                                1.46% on VSS
+both levels, VDD                3%              2.10% at most                   P04 and T09
+==============================  ==============  ==============================  ============
+
+Power is taken at TT on the testbench's workload at 943 ps, with activity from a run without cell
+delays, so glitch power is left out. The top's figure counts each partition at the 33.8 mW of its
+own run, which leaves about 28 mW for the top's own logic. The sum on VDD adds the worst drop of
+each level, although the two lie at different places.
+
+10 Top pins
+===========
+
+The pins of ``keokuk_fg`` are placed by ``flow/keokuk_fg/pin_place.tcl``. On the west edge they lie
+within the strip, spread evenly from 2 um above its south edge to 2 um below the die's north edge,
+on M4 and M6 in turn and 0.240 um deep. On the north edge they lie on M5 and M7 in turn. The clock
+enters at the middle, and the grid data lies on both sides of it, so that the grid pin register
+spans the middle of the strip. ``grid_valid`` and ``grid_ready`` stand near the west end, because
+the phase register that answers them lies there. The positions below are those of the top's abstract
+of run T09, with x measured from the die's west edge and y from its south edge.
+
+==================================================================  =====  ======  ====================
+Ports                                                               Edge   Layers  Span (um)
+==================================================================  =====  ======  ====================
+``ring_clk``, ``ring_rst_n``, ``ring_in_frame``, ``ring_in_data``   west   M4, M6  y = 284.56 to 286.10
+``ring_out_frame``, ``ring_out_data``                               west   M4, M6  y = 283.12 to 284.36
+``rst_n``                                                           west   M6      y = 282.96
+``atom_valid``, ``atom_ready``, ``atom_data``                       west   M4, M6  y = 270.16 to 282.83
+``force_valid``, ``force_data``                                     west   M4, M6  y = 252.59 to 270.01
+``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``               west   M4, M6  y = 240.11 to 252.43
+``clk``                                                             north  M5      x = 291.18
+``grid_data[127:0]``, ``grid_row``                                  north  M5, M7  x = 251.15 to 290.19
+``grid_data[255:128]``                                              north  M5, M7  x = 292.19 to 331.15
+``grid_valid``, ``grid_ready``                                      north  M5, M7  x = 7.98 to 8.98
+==================================================================  =====  ======  ====================
+
+The supply pins are the M9 straps, 54 of each net, 1.6 um wide and 10.8 um apart, across the whole
+die (section 9).
+
+11 Open items
+=============
+
+The design is not signed off. The partition's whole sign-off run gives SIGNOFF PASS (run P04,
+repeated in runs T05 and T06). The top's whole sign-off run ends SIGNOFF OPEN, with 27 checks passed
+and two open (run T09). Every open item stands in ``signoff/pending`` and is listed below with its
+latest figure.
+
+=====================  ==========================================================  ======
+Item                   Figure                                                      Run
+=====================  ==========================================================  ======
+slew at the top        68 pins over the 320 ps limit at SS (47 at TT, 39 at FF),   T09
+                       worst 560 ps, on long wires to the south-row partitions
+                       that run down the die's 5 um margins on M3
+slew, trial            the margins kept off M3 and M5, 119 pins over at SS         T10
+                       before any ECO against 140 for T09 at the same stage, with
+                       no ECO or sign-off run yet
+port skew at the top   3 of 476 port registers over the 47.2 ps allowed, worst     T09
+                       ``u_load_dist/pin_data[27]`` at 47.8 ps
+flat timing            worst setup -2.5 ps at SS, and the broadcast, grid-load,    T09
+                       ``rst_n`` and ``shift`` ``scan_in`` budgets missed as
+                       section 8 gives
+bus plan               2,810 breaches of the routed-bus check, mostly wires off    T09
+                       their corridors down the margins and column channels on
+                       M3 and M5 (1,024 on the broadcast), and 28 grid pin
+                       registers outside the middle of the strip
+wire density           the placed top's peak is 2.33 against a limit of 2.0        T09
+                       (99th percentile 0.97), on one tile row along the north
+                       partitions' pin edge
+=====================  ==========================================================  ======
+
+Later flow changes aimed at several of these items have had no recorded run yet, apart from the
+margin trial of run T10.
+
