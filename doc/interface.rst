@@ -23,7 +23,7 @@ and none depends combinationally on an input. The force port has a valid and no 
 -------------
 
 The ports of ``keokuk_fg`` are listed below. Delays are the budgets outside the design, counted
-from the mean clock arrival at the port registers, in mode ``func`` unless noted. Every minimum
+from the mean clock arrival at the top's registers, in mode ``func`` unless noted. Every minimum
 delay is 0. The data formats are given in the Keokuk-FG Specification, section 4.
 
 ==================  ====  ======  ======  ============  =====================================

@@ -241,7 +241,7 @@ at SS (0.63 V, 100 C) and hold at SS and FF.
 
 The top's tree is rooted in the middle of the strip. It reaches the eight partition clock pins and
 the strip's registers, balanced against the insertion delay that the partition's timing view
-gives. Port budgets count from the mean clock arrival at the port registers (section 6.4), and the
+gives. Port budgets count from the mean clock arrival at the registers (section 6.4), and the
 insertion delay is not taken from them.
 
 3.2 Resets
@@ -611,8 +611,9 @@ and the output delay of ``psum_valid`` and ``psum_data``. The partition keeps
 943 - 629 - 30 = 284 ps, less setup or clock-to-output, which holds a register next to the pin and
 a short wire. The hold budgets are a minimum input delay of 20 ps and a minimum output delay of 0.
 ``rst_n`` and ``part_id`` are timed like the other inputs. In shift mode each partition port has
-2.5 ns each way. All of them count from the mean clock arrival at the port registers, and the
-full list is given in the Keokuk-FG Integration Notes, section 8.
+2.5 ns each way, with the same hold budgets. All of them count from the mean clock arrival at the
+partition's registers (its SRAMs not counted), and the full list is given in the Keokuk-FG
+Integration Notes, section 8.
 
 7 Bus plan
 ==========

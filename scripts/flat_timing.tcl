@@ -70,7 +70,7 @@ if {$mode eq "func"} {
   set output_min 0.0
 } else {
   set input_max  [setting SHIFT_BUDGET]
-  set input_min  0.0
+  set input_min  20.0
   set output_max [setting SHIFT_BUDGET]
   set output_min 0.0
 }
