@@ -14,16 +14,14 @@
 # buffers ahead of each partition's clk pin are added or taken out until
 # its registers lie within half a buffer of the top's at SS, and the flavour
 # of the two buffers nearest the pin then takes up the rest, judged by the
-# larger offset of SS and FF. The balance
-# buffers sit beside the pin, so the nets that change are a few um long.
+# larger offset of SS and FF. The balance buffers sit beside the pin, so
+# the nets that change are a few um long.
 source [file join $::env(PROJECT_ROOT) flow keokuk_fg partition_clock.tcl]
 report_balance "Routed"
 
 set balance_cell      BUFx4_ASAP7_75t_L
 set balance_step      24.0
 set balance_tolerance 3.0
-set balance_added     0
-set balance_removed   0
 
 proc pin_driver {pin} {
   set net [[[ord::get_db_block] findITerm $pin] getNet]
@@ -48,29 +46,58 @@ proc bypass_buffer {inst} {
   odb::dbNet_destroy $output
 }
 
-# Whole buffers
-for {set round 0} {$round < 8} {incr round} {
-  set changed 0
-  dict for {pin offset} [partition_offsets slow] {
-    if {$offset < -$balance_step / 2} {
-      insert_buffer -buffer_cell $balance_cell -load_pins [list [get_pins $pin]] \
-        -buffer_name clock_rebalance_$balance_added -net_name clock_rebalance_${balance_added}_net
-      [[[ord::get_db_block] findITerm $pin] getNet] setSigType CLOCK
-      incr balance_added
-      set changed 1
-    } elseif {$offset > $balance_step / 2} {
-      set driver [pin_driver $pin]
-      if {$driver eq "" || ![string match clock_*balance_* [$driver getName]]} {
-        utl::warn FLW 1125 [format "%s is %.1f ps late with no balance buffer left to take out" $pin $offset]
-        continue
+# Whole buffers ahead of the pins
+proc balance_pins {} {
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    dict for {pin offset} [partition_offsets slow] {
+      if {$offset < -$::balance_step / 2} {
+        insert_buffer -buffer_cell $::balance_cell -load_pins [list [get_pins $pin]] \
+          -buffer_name clock_rebalance_$::balance_added -net_name clock_rebalance_${::balance_added}_net
+        [[[ord::get_db_block] findITerm $pin] getNet] setSigType CLOCK
+        incr ::balance_added
+        set changed 1
+      } elseif {$offset > $::balance_step / 2} {
+        set driver [pin_driver $pin]
+        if {$driver eq "" || ![string match clock_*balance_* [$driver getName]]} {
+          if {$round == 0} {
+            utl::warn FLW 1125 [format "%s is %.1f ps late with no balance buffer left to take out" $pin $offset]
+          }
+          continue
+        }
+        bypass_buffer $driver
+        incr ::balance_removed
+        set changed 1
       }
-      bypass_buffer $driver
-      incr balance_removed
-      set changed 1
     }
+    if {!$changed} break
   }
-  if {!$changed} break
 }
+
+# A partition that stays late with nothing left to take out sets the mark:
+# the top's registers are held back at their root by whole buffers to meet
+# it, and the other partitions follow. In run T11 the west half of the
+# branch came out of routing 40 to 60 ps slower than the east half.
+set ::balance_cell  $balance_cell
+set ::balance_step  $balance_step
+set ::balance_added 0
+set ::balance_removed 0
+set root_added 0
+balance_pins
+set late [tcl::mathfunc::max {*}[dict values [partition_offsets slow]]]
+if {$late > $balance_step / 2} {
+  set steps [expr {int(round($late / $balance_step))}]
+  for {set step 0} {$step < $steps} {incr step} {
+    set root [register_root]
+    insert_buffer -buffer_cell $balance_cell -load_pins [list [get_pins $root]] \
+      -buffer_name clock_rebalance_root_$step -net_name clock_rebalance_root_${step}_net
+    [[[ord::get_db_block] findITerm $root] getNet] setSigType CLOCK
+    incr root_added
+  }
+  balance_pins
+}
+set balance_added   $::balance_added
+set balance_removed $::balance_removed
 
 # Flavours of the two buffers nearest the pin, every pairing tried
 proc balance_error {pin} {
@@ -111,7 +138,7 @@ foreach pin [partition_pins] {
   }
 }
 utl::info FLW 1126 "Partition clock balance: $balance_added buffers added, $balance_removed taken out,\
-  $balance_swapped flavour swaps"
+  $root_added at the register root, $balance_swapped flavour swaps"
 report_balance "Balanced on the routed wires"
 
 # ----------------------------------------------------------------------------

@@ -81,3 +81,46 @@ proc report_balance {label} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock paths
+# ----------------------------------------------------------------------------
+
+proc driver_input {iterm} {
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      foreach input [[$other getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return $input }
+      }
+    }
+  }
+  return ""
+}
+
+# The clock path from a pin up to the port, as the input pins on it
+proc clock_path {iterm} {
+  set path [list $iterm]
+  while {[set iterm [driver_input $iterm]] ne ""} {
+    lappend path $iterm
+  }
+  return $path
+}
+
+# Register tree root: the first input on a clk register's clock path that
+# lies on a net of the partitions' clock path.
+proc register_root {} {
+  set block [ord::get_db_block]
+  set shared {}
+  foreach iterm [clock_path [$block findITerm [lindex [partition_pins] 0]]] {
+    lappend shared [[$iterm getNet] getName]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    foreach iterm [clock_path [$inst findITerm CLK]] {
+      if {[[$iterm getNet] getName] in $shared} {
+        return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  utl::error FLW 967 "no register tree root apart from the partitions' branch"
+}
