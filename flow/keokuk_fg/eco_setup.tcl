@@ -142,18 +142,6 @@ utl::info FLW 1126 "Partition clock balance: $balance_added buffers added, $bala
 report_balance "Balanced on the routed wires"
 
 # ----------------------------------------------------------------------------
-# Scan input wires
-# ----------------------------------------------------------------------------
-
-# In shift mode a partition's scan inputs may arrive 2500 ps after its clock
-# and the top's scan_in ports 2000 ps after the top's, which leaves the wire
-# between them 500 ps, 470 ps with the setup uncertainty. The flow times
-# these paths at speed in func mode, where they have most of a cycle, so
-# the shift bound is added for this round of repair, over the ports' 50 ps
-# func input delay. In run T09 the wire to u_part7 took 657 ps.
-set_max_delay -ignore_clock_latency 520 -from [get_ports {scan_in[*]}] -to [get_pins u_part*/scan_in*]
-
-# ----------------------------------------------------------------------------
 # Clock leaf nets
 # ----------------------------------------------------------------------------
 
