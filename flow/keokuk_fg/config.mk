@@ -132,9 +132,11 @@ export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW)/detail_route_layers.tcl
 export ECO_PRE_REPAIR_TCL = $(TOP_FLOW)/eco_setup.tcl
 # A hold margin of 20 ps put 1,170 endpoints of the routed top under repair
 # in run T06, for about 1,190 buffers, where hold at FF already stood at
-# +7.5 ps before the ECO, so it aims at 5 ps.
+# +7.5 ps before the ECO. With 5 ps, routing the hold buffers of run T11
+# took 12.6 ps more than repair expected and left 13 paths at -7.6 ps at
+# FF, so it aims at 15 ps.
 export ECO_SETUP_MARGIN   = 10
-export ECO_HOLD_MARGIN    = 5
+export ECO_HOLD_MARGIN    = 15
 
 # ----------------------------------------------------------------------------
 # Finish
