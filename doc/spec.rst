@@ -534,8 +534,8 @@ testbench's figure ``latency_cycles`` is counted in the same way. The atom regis
 The top then adds four edges before the partition (1 to 4), the partition 7 + SLOTS (5 to 11 +
 SLOTS) and the top seven after it (12 + SLOTS to 18 + SLOTS), which gives 4 + 7 + 7 + SLOTS. The
 limit is 28 cycles, which leaves a reserve of 28 - 18 - SLOTS cycles (6 at L = 2, 2 at L = 1) for
-stations that placed timing may call for. One cycle of the reserve went to the final station. A station added to a bus is added on the path to each partition,
-and all atoms keep one latency.
+stations that placed timing may call for. One cycle of the reserve went to the final station. A
+station added to a bus is added on the path to each partition, and all atoms keep one latency.
 
 6 Sizes and margins
 ===================
@@ -615,6 +615,37 @@ a short wire. The hold budgets are a minimum input delay of 20 ps and a minimum 
 partition's registers (its SRAMs not counted), and the full list is given in the Keokuk-FG
 Integration Notes, section 8.
 
+6.5 Wire-density estimate
+-------------------------
+
+Each placed level is judged before routing by a rectangular uniform wire density (RUDY) estimate,
+as described in "AutoDMP: Automated DREAMPlace-based Macro Placement", section "PPA Proxies"
+(``scripts/wire_density.py``, limits 2.0 at the peak tile and 1.0 at the 99th percentile, on
+2.16 um tiles). As in that section, demand and supply are smoothed with a Gaussian filter, here of
+sigma two tiles (4.32 um). The figures of the top rest on the partition abstract and are
+estimates. The estimate of the placed top of run T11 is compared below with the global route of
+the same run (``scripts/density_compare.py``, unfiltered), as demand or wire over free tracks.
+
+=======================  ===================  ===================  ========
+Region                   Estimate, mean (pk)  Router, mean (peak)  Overflow
+=======================  ===================  ===================  ========
+strip, first 4.32 um     0.95 H (2.00)        0.71 H (0.91)        0
+strip above              0.18 H (1.89)        0.36 H (0.91)        0
+row channel              0.06 V (0.22)        0.20 H (0.63)        0
+M7 over partitions       0.14 V (0.80)        0.29 V (1.00)        0
+=======================  ===================  ===================  ========
+
+The estimate was right that no region overflows and that the partition is uncongested (peak 0.80
+over its SRAMs, where the router finds 0.49). It was wrong in three ways. Unfiltered, it puts the
+whole length of a two-pin repeater net into its pin row: along the north partitions' edge, in the
+first strip row, 200 such nets 120 um long drove the placed top of run T09 to a peak of 2.33,
+while the router of the same run moved 179 of them out of that row by a median of 6.1 um (90%
+within 16 um) with no overflow. It counts M7 over a partition with half the router's use, because
+the router also takes the vertical stacks of the hops. And it finds the partition's densest tiles
+over the SRAMs, where the router finds them along the north edge. With the filter the placed top
+of run T11 gives 1.24 at the peak and 0.90 at the 99th percentile, and a top with M4 and M6
+blocked over 65 um of the strip still fails (3.02).
+
 7 Bus plan
 ==========
 
@@ -630,35 +661,107 @@ grid load             north pins at the middle, along the strip on M4     pin re
                       and M6, south on M7                                 partition (3)
 ====================  ==================================================  ==================================================
 
-The routed top must follow this plan. The remaining figures of each bus are listed below. Hop
-lengths are Manhattan estimates with a partition's pins taken at the middle of its north edge. The
-worst slack of each bus is reported from flat timing across both levels with extracted parasitics.
+The routed top must follow this plan, and ``scripts/bus_plan.py`` checks it on the routed
+database. Its figures are given below. Those marked as routed come from the routed top of run
+T11 after its first ECO pass (``scripts/bus_slew.tcl`` on the final database with its SS
+parasitics), and the slacks from flat timing of the same run.
 
-====================  ============  ================  ============  ==========================
-Bus                   Longest hop   Repeater spacing  Feedthroughs  Worst slack, setup / hold
-====================  ============  ================  ============  ==========================
-weight broadcast      about 360 um  pending           none          +91.5 ps SS / +17.0 ps FF
-partial-force return  about 150 um  pending           none          +226.7 ps SS / +12.5 ps FF
-grid load             about 150 um  pending           none          +62.8 ps SS / +10.4 ps FF
-====================  ============  ================  ============  ==========================
+7.1 Stations
+------------
 
-The worst slacks are those of flat timing (``scripts/flat_timing.sh``, functional mode) on the
-routed top of run T09 after its ECO, with each partition copy on its own extracted parasitics. In
-that run the flow holds the launch, middle, pair and final stations at their places in the strip
-through global placement, and the routed-bus check (``scripts/bus_plan.py``) finds all of them
-there; 28 grid pin registers lie outside the middle. The check still fails on the routes: wires to
-the south row go down the die's west and east margins and the column channels on M3 and M5 rather
-than on M7 over the north row, and east-west wires run in the row channel outside the column
-spans. At SS the broadcast and grid-load ports arrive up to 1.3 and 18.2 ps after the 629 ps budget
-of section 6.4. Neither the plan's routes nor those budgets are yet met (run T09 record).
+Each station is given below with the edge at which it registers the bus, its planned place and the
+median and extent in x of its registers as routed. Every station register lies in the strip
+(y from 240.4 to 286.9 um).
 
-The longest broadcast hop runs from the middle station to ``u_part4`` or ``u_part7``, about 218 um
-east-west and 146 um down to the south row. The longest return hop runs from the pair station to
-the final adder, or from a south partition up to its column station. The partial sums of columns 1
-and 2 go on from their column stations to the pair stations, and the strip's worst cut lies on that
-stretch over column 1 (section 6.2). The repeater spacing of each bus will be derived from the wire
-resistance and capacitance of M4, M6 and M7 and the repeater delay at the slow corner, and is
-pending until those figures are taken from the top's placement.
+====================  ==============  =====  ============================  =======================
+Bus                   Station         Edge   Planned x (um)                Routed x, median (span)
+====================  ==============  =====  ============================  =======================
+weight broadcast      launch          3      over column 0 (5.2 to 141.7)  73.0 (55.0 to 90.1)
+weight broadcast      middle          4      291.2 +- 36.3                 289.6 (273.2 to 307.6)
+partial-force return  column 0 to 3   16     over the column +- 36.3       116.7, 213.3, 408.8, 499.9
+partial-force return  pair 0, pair 1  17     146.0, 436.3 +- 36.3          145.3, 434.9
+partial-force return  final           18     291.2 +- 36.3                 290.2 (272.9 to 308.5)
+grid load             pin register    0      below its pin (251.1 to       293.0 (251.3 to 336.6)
+                                             331.2) +- 8.0
+grid load             station 1, 2    1, 2   along the strip               292.5, 293.9
+====================  ==============  =====  ============================  =======================
+
+The pin register station was planned at the middle +- 36.3 um. The grid pins themselves span
+80 um, and with each register held below its own pin (run T11) the outermost 34 lay outside that
+window while their pin wires are the shortest possible. The plan now places the station against
+the pins' span.
+
+7.2 Layers by hop
+-----------------
+
+The plan routes east-west runs in the strip on M4 and M6 and every hop over a partition on M7. The
+share of routed length on each layer is given below for the main hops.
+
+====================  ===============================  =========  ===  ===  ===  ===  ===  ===
+Bus                   Hop                              Length um  M2   M3   M4   M5   M6   M7
+====================  ===============================  =========  ===  ===  ===  ===  ===  ===
+weight broadcast      launch to middle                 41,258     9%   10%  31%  12%  38%  0%
+weight broadcast      middle, east-west to columns     85,444     22%  13%  37%  6%   23%  0%
+weight broadcast      down to the south row            111,185    6%   7%   9%   8%   9%   61%
+partial-force return  south row up to the column       96,433     13%  16%  11%  6%   9%   45%
+partial-force return  column to pair                   62,642     41%  29%  23%  3%   4%   0%
+partial-force return  pair to final                    37,182     21%  15%  36%  6%   21%  0%
+grid load             station 2, east-west             150,704    23%  17%  40%  5%   15%  0%
+grid load             down to the south row            161,658    3%   2%   6%   3%   6%   80%
+====================  ===============================  =========  ===  ===  ===  ===  ===  ===
+
+The hops over the north row run on M7 as planned (61% to 80% of their length, the rest being the
+vertical stacks and the short runs at either end). In the strip, M2 and M3 carry 22% to 70% of
+the east-west length where the plan has M4 and M6.
+
+7.3 Repeaters
+-------------
+
+The spacing and driver of each layer are derived in the Keokuk-FG Repeater Spacing note
+(``doc/repeaters.rst``, generated by ``scripts/repeater_plan.py``): at SS a BUFx6f holds the slew
+at the next input to 256 ps over 200 um of M4, 259 um of M6 and 283 um of M7, and the fastest
+spacing is 96, 152 and 157 um. Every hop to a south-row partition crosses 124 um of M7 over the
+north row, where no cell can stand, so each south-row input is driven by a BUFx6f of its own
+placed in the strip above its pin, and each south-row output by one in the row channel beside its
+pin. The spacing measured on the routed top is given below (Manhattan distance between the pins
+of a stage with a repeater at one end).
+
+====================  ===============================  ===========  ========  ========
+Bus                   Hop                              Median (um)  p90 (um)  Max (um)
+====================  ===============================  ===========  ========  ========
+weight broadcast      launch to middle                 49.2         110.4     141.4
+weight broadcast      middle, east-west to columns     58.6         137.3     165.1
+weight broadcast      down to the south row            91.4         123.8     184.3
+partial-force return  south row up to the column       23.0         141.0     187.2
+partial-force return  pair to final                    46.1         108.6     126.1
+grid load             station 2, east-west             89.3         118.1     162.0
+grid load             down to the south row            72.0         123.9     193.5
+====================  ===============================  ===========  ========  ========
+
+Every measured spacing lies inside the derived 200 um of M4. The slew limit is still missed on 49
+pins at SS (run T11), all on hops to or from the south row whose last stage also runs 50 to 100 um
+on M2 to M6 in the strip or the row channel before or after its 124 um of M7.
+
+7.4 Feedthroughs
+----------------
+
+The partition abstract has no feedthrough, and none is used. The south row is reached by M7 over
+the north partition of the same column, which the abstract leaves to the top (section 6.3).
+
+7.5 Worst slack
+---------------
+
+The worst slack of each bus through the partition ports is given below, from flat timing across
+both levels with extracted parasitics (``scripts/flat_timing.sh``), setup at SS and hold at FF, in
+each mode. The figures are those of run T11 after its first ECO pass.
+
+====================  ==========================  ==========================
+Bus                   func, setup SS / hold FF    shift, setup SS / hold FF
+====================  ==========================  ==========================
+weight broadcast      +63.7 / +26.2 ps            +4,120.7 / +26.2 ps
+partial-force return  +367.2 / -22.6 ps           +4,424.2 / -22.6 ps
+grid load             +45.6 / +41.9 ps            +4,102.6 / +41.9 ps
+====================  ==========================  ==========================
 
 8 Power
 =======
@@ -727,16 +830,18 @@ partition utilization      55.2%                         same placement
 partition SLVT cells       22.0%                         same placement
 channels                   8.64 um and 8.10 um           top floorplan as configured
 partition utilization      55.2% placed, 56.3% routed    run T05 (repeats P04), floorplan check
-partition sign-off         SIGNOFF PASS, 28 checks       run P04, repeated in T05 and T06
-top setup at SS            +2.05 ps                      run T09, whole sign-off run after the ECO
-top hold                   +3.78 ps                      same run
-top IR drop                1.77%                         same run
-top slew                   68 pins over 320 ps at SS     same run (open)
-top port skew              3 of 476 port registers over  same run (open)
-SLVT cells                 21.2% partition, 20.3% top    runs P04 and T09, project script
-flat timing                setup -2.5 ps, buses met      run T09, ``scripts/flat_timing.sh`` (open)
+partition sign-off         SIGNOFF PASS, 29 checks       run P05 at commit de3f3bc (repeats P04)
+top setup at SS            +10.9 ps                      run T11, whole sign-off run after the ECO (-0.9 ps
+                                                         routed before it)
+top hold                   -7.6 ps at FF on 13 paths     same run (open)
+top IR drop                1.78% VDD, 1.46% VSS          same run
+top slew                   49 pins over 320 ps at SS     same run (open)
+top port skew              73 of 476 registers over      same run (open)
+SLVT cells                 21.2% partition, 19.9% top    runs P04 and T11, project script
+flat timing                setup +7.8 ps, hold -30.3 ps  run T11, ``scripts/flat_timing.sh`` (open)
+partitions' mean clocks    within 18.1 ps at SS          run T11, flat timing
 =========================  ============================  =====================================================
 
 At RTL freeze the partition's routed utilization is 56.3% (section 2.1). The top is routed and
-passes every sign-off check but the two open ones above; flat timing and the bus plan are not yet
-met (section 7).
+passes 25 sign-off checks of run T11; hold, slew and port skew are open, and flat timing and the
+bus plan are not yet met (sections 6.4 and 7).

@@ -17,6 +17,10 @@ PARTITION_MASTER = "bank_partition"
 TOP_LAYER_LEVEL = 7
 PIN_ACCESS_UM = 0.3
 PIN_SIDE_UM = 0.05
+# The grid-load pin registers stand below their own pins, which span about
+# 82 um at the middle of the north edge, so the station is judged against
+# the pins' span; a crowded row may push a register a few widths east.
+PIN_REGISTER_REACH_UM = 8.0
 FLAT_CORNERS = ("SS", "FF")
 OFFENDERS_SHOWN = 10
 DBU = 1000
@@ -147,6 +151,12 @@ class Plan:
         self.tolerance = self.column_step // 4
         self.pair_channels = [(self.columns[2 * p][1] + self.columns[2 * p + 1][0]) // 2
                               for p in range(2)]
+        grid_pins = [bterm.getBBox() for bterm in block.getBTerms()
+                     if bterm.getName().startswith(GRID_PORTS)]
+        if not grid_pins:
+            self.valid = False
+            return
+        self.grid_span = (min(box.xMin() for box in grid_pins), max(box.xMax() for box in grid_pins))
 
         # A guide covers whole gcells, and the gcells along a partition edge
         # lie partly outside it, so a guide counts as inside a partition only
@@ -164,7 +174,12 @@ class Plan:
         tolerance = self.tolerance
         if station == "launch":
             return self.die.xMin(), self.columns[0][1], "over column 0"
-        if station in ("middle", "final", "pin register"):
+        if station == "pin register":
+            reach = int(round(PIN_REGISTER_REACH_UM * DBU))
+            low, high = self.grid_span
+            return (low - reach, high + reach,
+                    f"grid pins {um(low):.1f} to {um(high):.1f} +- {PIN_REGISTER_REACH_UM:.1f}")
+        if station in ("middle", "final"):
             return (self.middle - tolerance, self.middle + tolerance,
                     f"{um(self.middle):.1f} +- {um(tolerance):.1f}")
         if station.startswith("column"):
@@ -778,7 +793,7 @@ def main():
 
     print(f"Bus plan of {block.getName()}, {args.db}")
     if block.getName() != "keokuk_fg" or not plan.valid:
-        print("ERROR the database is not the top with u_part0 to u_part7")
+        print("ERROR the database is not the top with u_part0 to u_part7 and its grid pins")
         print("BUS PLAN FAIL")
         return 1
     for index, orient in sorted(plan.orients.items()):
