@@ -23,9 +23,12 @@ T07   keokuk_fg       466e7e3    global route trial   +7.3       0          +15.
 T08   keokuk_fg       f501884    global route trial   -70.2      -2,412     --         0         --    --
 T09   keokuk_fg       bdaf1d2    GDS, ECO, sign-off   +2.0       0          +3.8       0         0     --
 T10   keokuk_fg       7147b48    routed trial         -58.8      --         -23.9      0         --    --
+P05   bank_partition  de3f3bc    sign-off (rebuilt)   +7.8       0          +12.3      0         0     2,901
+T11   keokuk_fg       98c9bd7    GDS, ECO, sign-off   +10.9      0          -7.6       0         0     --
 ====  ==============  =========  ===================  =========  =========  =========  ========  ====  ==========
 
 Records: v01_mutant_survivors.rst, p01_partition_first_synthesis.rst, p02_partition_booth.rst, p03_partition_booth_slvt.rst,
 p04_partition_routed_signoff.rst, t01_top_first_placement.rst, t02_top_cts_global_route.rst, t03_top_routed.rst, t04_bus_plan_stations.rst,
 t05_top_rebuilt.rst, t06_top_flow_fixes_eco.rst, t07_column_channel_layers.rst, t08_middle_station_anchor.rst,
-t09_top_stations_held.rst, t10_margin_layers.rst, c01_flow_checks_supply.rst.
+t09_top_stations_held.rst, t10_margin_layers.rst, t11_final_station_balanced_branch.rst,
+c01_flow_checks_supply.rst. Run P05 is recorded in the T11 record.

@@ -2,7 +2,7 @@ name,figure,value
 bank_partition,bench_atom_interval_cycles,4
 bank_partition,bench_gather_end_ns,7777.7
 bank_partition,bench_gather_start_ns,3918.9
-bank_partition,bench_latency_cycles,21
+bank_partition,bench_latency_cycles,22
 bank_partition,bench_latency_spread_cycles,0
 bank_partition,cell_area_um2,2901.38
 bank_partition,core_area_um2,15259.3
@@ -19,18 +19,18 @@ bank_partition,wire_length_um,140649
 keokuk_fg,bench_atom_interval_cycles,4
 keokuk_fg,bench_gather_end_ns,7777.7
 keokuk_fg,bench_gather_start_ns,3918.9
-keokuk_fg,bench_latency_cycles,21
+keokuk_fg,bench_latency_cycles,22
 keokuk_fg,bench_latency_spread_cycles,0
-keokuk_fg,cell_area_um2,5524.73
+keokuk_fg,cell_area_um2,5811.47
 keokuk_fg,core_area_um2,165890
 keokuk_fg,die_area_um2,167765
 keokuk_fg,excepted_endpoints,292
 keokuk_fg,exceptions,14
-keokuk_fg,hold_slack_ns,0.003781
+keokuk_fg,hold_slack_ns,-0.007606
 keokuk_fg,max_delays_ns,0.943
 keokuk_fg,period_ns,0.943
-keokuk_fg,power_mw,298.459
-keokuk_fg,setup_slack_ns,0.002049
-keokuk_fg,synth_cells,30267
-keokuk_fg,timed_endpoints,21089
-keokuk_fg,wire_length_um,962922
+keokuk_fg,power_mw,299.917
+keokuk_fg,setup_slack_ns,0.010855
+keokuk_fg,synth_cells,31220
+keokuk_fg,timed_endpoints,22017
+keokuk_fg,wire_length_um,949558

@@ -3,73 +3,83 @@
 Keokuk-FG is the force-gather subsystem of a molecular dynamics accelerator, built in ASAP7 for a
 core clock of 1.06 GHz (943 ps). It holds a node's reciprocal-space field grid of 32 x 32 x 16
 points in 64 SRAMs (`fakeram_256x64`) and interpolates it onto the node's atoms with order-4
-B-splines, returning one force per atom at a fixed latency. The top, `keokuk_fg`, holds the atom
-queue, the weight unit, the broadcast, the reduction, charge scaling, grid-load distribution and a
-register ring, around eight copies (`u_part0` to `u_part7`) of one hardened partition,
-`bank_partition`, which holds eight SRAM banks, the crossbar and two multiply lanes.
+B-splines, returning one force per atom at a fixed latency of 22 cycles. The top, `keokuk_fg`
+(582.336 x 288.09 um), holds the atom queue, the weight unit, the broadcast, the reduction, charge
+scaling, grid-load distribution and a register ring in a strip along its north edge, above eight
+copies (`u_part0` to `u_part7`) of one hardened partition, `bank_partition`, which holds eight SRAM
+banks, the crossbar and two multiply lanes.
 
-![Routed bank_partition](runs/pictures/bank_partition_routed.png)
+![Routed keokuk_fg without its power layers, run T11](runs/pictures/keokuk_fg_routed_small.png)
 
-The design is **not signed off**. The partition `bank_partition` is routed to GDS and its whole
-sign-off run gives SIGNOFF PASS (28 checks, commit 9914e5f, run record runs/p04, repeated in
-runs/t05 and runs/t06). The top is routed to GDS with every pipeline station of the bus plan held in
-its place, and repaired by a scripted ECO on the routed database (runs/t09). Its whole sign-off run
-ends SIGNOFF OPEN with 27 checks passed and two open: `electrical` on 68 pins over the 320 ps slew
-limit at SS, all on long wires to the south-row partitions that run down the die's west and east
-margins on M3; `clocks` on the port skew of 3 of 476 port registers (47.8 ps against 47.2 ps).
-Setup (+2.05 ps at SS), hold (+3.78 ps), DRC, LVS, IR drop (1.77%) and equivalence pass. Flat
-timing across both levels meets every bus (broadcast +91.5 ps, where run T06 missed by 49.2 ps) but
-misses -2.5 ps of setup elsewhere and the grid-load, reset and broadcast port budgets by up to 67.6
-ps. The flow now keeps the margins off M3 and M5 as well (run T10, routed as a trial without the ECO:
-119 slew pins over at SS against 140 for T09 at the same stage); it has had no ECO or whole sign-off
-run yet. Every open item is listed in
-`signoff/pending`.
-
-![Routed keokuk_fg](runs/pictures/keokuk_fg_routed.png)
+**The design is not signed off.** The partition gives SIGNOFF PASS (29 checks, run P05 at commit
+de3f3bc, repeating P04). The top, rebuilt from synthesis in run T11, passes 25 checks of its whole
+sign-off run, which ended SIGNOFF FAIL on hold (`slack`) and on `levels` (the partition's report
+predated the RTL change; P05 renewed it), with `clocks` and `electrical` open. The project's
+flat-timing and routed-bus checks fail. Each miss is listed under "Closed and open" below with its
+figure, and each stands in `signoff/pending`.
 
 ## Targets and results
 
 The table below gives each target of the specification against the latest measured result, with
-the run that gave it. Placement figures rest on estimated parasitics and are estimates.
+the run and commit that gave it. Run records are in `runs/` (`runs/runs.rst` holds the table of
+runs). Figures that rest on the partition abstract or the SRAM's typical-only model are estimates.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps routed; top +2.05 ps routed after the ECO; flat across both levels -2.5 ps, buses +62.8 ps or more | runs/p04, runs/t09 |
-| Hold at FF and SS | slack >= 0 | partition +12.3 ps (FF), +33.7 ps (SS) routed; top +3.78 ps, both modes; flat +3.8 ps (FF) | runs/p04, runs/t09 |
-| Throughput | 4 cycles an atom or fewer | 4 cycles | bench `workload`, commit 6509d07 |
-| Latency | 28 cycles or fewer, equal for all | 21 cycles, spread 0 | bench `workload`, commit 6509d07 |
-| Partition cells | about 24,000 (LANES chosen) | 21,267 at first synthesis, LANES = 2 | runs/p01 |
-| Top cells | about 16,000, ceiling 32,000 | 30,267 at synthesis | runs/t01 |
-| Partition utilization | 56% at RTL freeze | 55.2% placed, 56.3% routed | runs/p04, runs/t05 |
-| SLVT share | 25% or less a level | partition 21.2% routed, top 20.3% routed | runs/p04, runs/t09 |
-| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.77% | runs/p04, runs/t09 |
-| DRC, LVS | clean beyond stock rules | partition 0, LVS clean; top 0 on 343 of 1,711 windows, LVS clean | runs/p04, runs/t09 |
-| Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | flow/keokuk_fg/config.mk |
-| Coverage | 90% lines and branches | 100% lines, 100% branches (partition run) | runs/p04 |
-| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | CI, commit 6509d07 |
-| Slew, clock slew | 320 ps data, 60 ps clock pins at TT | top: 68 pins over at SS (worst 560 ps); clock pins pass | runs/t09 |
-| Scan | chains flushed at both levels | partition 4 chains, top 39 chains (15,938 flops) pass on routed netlists | runs/t09 |
-
-The run records are in `runs/` (`runs/runs.rst` holds the table of runs).
+| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +10.9 ps routed after the ECO (-0.9 ps before it); flat across both levels +7.8 ps | P04 fc8c7b5; T11 98c9bd7 |
+| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top -2.3 ps (SS), -7.6 ps (FF) on 13 paths; flat -30.3 ps (SS), -22.6 ps (FF) on partition outputs to the column stations | P04; T11 |
+| Throughput | 4 cycles an atom or fewer | 4 cycles | bench `workload`, 1f15dad |
+| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | bench `workload`, 1f15dad |
+| Partition cells | about 24,000 (LANES chosen) | 21,267 at first synthesis, LANES = 2 | P01 |
+| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | T11 |
+| Partition utilization | 56% at RTL freeze | 55.2% placed, 56.3% routed | P04, T05 |
+| SLVT share | 25% or less a level | partition 21.2%; top 19.9% | P04; T11 |
+| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | P04; T11 |
+| DRC, LVS | clean | partition 0, LVS clean; top 0 on 343 of 1,711 windows, LVS clean | P04; T11 |
+| Slew | 320 ps data, 60 ps clock pins at TT | top: 49 pins over at SS (worst 406 ps), clock pins pass | T11 |
+| Port skew | 47.2 ps from the mean | 50.3 ps, 73 of 476 port registers over | T11 |
+| Partitions' mean clock arrivals | within 20 ps at SS | 18.1 ps (T09: 105.4 ps) | T11, flat timing |
+| Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | floorplan check, T11 |
+| Coverage | 90% lines and branches | 100% lines, 100% branches | T11 sign-off |
+| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | T11 sign-off; v01 |
+| Scan | chains flushed at both levels | partition 4 chains, top 39 chains (16,170 flops) pass | T11 |
 
 ## Closed and open
 
-Closed: the specification and its reviews, the reference model, the RTL of both levels (frozen, see
-below), the bench with its throughput and latency figures, the constraints of both modes, the
-partition from RTL to GDS with SIGNOFF PASS, and the top from RTL to GDS with a scripted ECO whose
-sign-off passes 27 checks with every bus-plan station in its place (runs/t09). Open: the top's slew
-misses and the bus plan's corridors, both on long wires down the margins and column channels (the
-flow now keeps the margins clear, run T10, routed as a trial without its ECO); the port skew of three grid pin
-registers; flat timing's -2.5 ps and its broadcast, grid-load and reset port budgets, which follow
-a spread of 105 ps between the partitions' mean clock arrivals; the placed top's peak wire density.
-Each stands in `signoff/pending` with its figures.
+Closed: the specification, its reviews and the final-station change with its review, the
+reference model, the RTL of both levels, the bench with its throughput and latency figures, the
+constraints of both modes, the partition from RTL to GDS with SIGNOFF PASS, the top from RTL to GDS
+with a scripted ECO, the register map (`doc/interface.rst`), the integration notes with the port
+budgets of both modes (`doc/integration.rst`), the repeater derivation (`doc/repeaters.rst`), and
+the hand-off views (`make views`).
+
+Open, each with its figure from run T11:
+
+- Hold at the top: -7.6 ps at FF on 13 paths from `u_part1/psum_data` to the column 1 station
+  (sign-off), -30.3 ps at SS in flat timing. The top's tree clocks that station 87 ps after its
+  registers' mean.
+- Slew: 49 pins over 320 ps at SS (T09: 68), worst 406 ps, all on hops to or from the south row.
+- Port skew: 73 of 476 port registers over 47.2 ps, worst 50.3 ps, the grid pin registers now
+  standing below their pins near the clock root.
+- Flat timing port budgets at SS in func: broadcast 16.9 ps late, grid load 77.0 ps late (one pin,
+  `u_part4/load_valid`), `rst_n` 104.9 ps late; in shift the `u_part7` scan input 33.2 ps late
+  and the `u_part4` one 10.2 ps early at FF. The partitions' mean clock arrivals lie within
+  18.1 ps of each other at SS (T09: 105.4 ps), 17.6 to 35.7 ps before the top's registers.
+- Routed buses: 1,242 breaches of the plan (T09: 2,810), wires off their corridors in the column
+  channels and east-west wires in the row channel; every station is in its place.
+- A second ECO pass with the port-skew and hold fixes (now in the flow's one pass) stopped at a
+  pin-access error of the router and has no sign-off run yet (runs/t11).
+- Two weaknesses found in the register ring's crossing and the reference model
+  (`doc/design_review.rst`, section 3) are not fixed.
+- Release 1.0 has not been made: the clean `make signoff` on a release commit is still to be run.
 
 ## RTL freeze
 
-The RTL is frozen at commit d102aac, the last commit that changed `rtl/`. The runs at and after it (P03,
-P04 and T01 onwards in `runs/runs.rst`) called for no RTL change: their misses lie in the flow, the
-constraints and the floorplan, as their records give. From the freeze on, an RTL change needs a
-reason from a report, a review finding or a failing test, named in its commit message.
+The RTL was frozen at commit d102aac. It has changed once since, at commit 1f15dad, where the final
+station of the reduction was split into two stages after the routed path report of run T09 (821 ps
+from clock to data on the final adder, -60.4 ps before the ECO); the change was reviewed like the
+plan (`doc/design_review.rst`, section 2). An RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit message.
 
 The outlines fixed at the freeze are derived in `doc/spec.rst` (sections 2.1 and 2.2):
 
@@ -95,6 +105,8 @@ global placement with its flow checks, `signoff run --early` at both levels and 
 | `make top_place` | partition views, then the top through detailed placement |
 | `make function` | bench, coverage and mutants at both levels |
 | `make -C flow/keokuk_fg eco` | timing ECO on the routed top, finished in the variant `eco` |
+| `make views` | hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make flat` | flat timing of both levels, both modes, SS and FF, against the port budgets |
 | `make signoff` | both levels to GDS with views, `signoff` and the own scripts (outside CI) |
 
 Build results go to `build/`, which may be a link to a cache folder. Stages rerun when the content
