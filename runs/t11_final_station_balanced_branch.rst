@@ -114,6 +114,11 @@ minutes, 8 threads): its netlist, abstract, Liberty views and scan chains came o
 those of run P04, byte for byte. Its whole sign-off was run again at commit de3f3bc (run P05) and
 gives SIGNOFF PASS with 29 checks (excerpt ``runs/excerpts/p05_bank_partition_signoff.txt``).
 
+On the same database, ``signoff run --only levels,slack,clocks,electrical`` then gave ``levels``
+PASS and the other three OPEN under their rows in ``signoff/pending`` (excerpt
+``runs/excerpts/t11_keokuk_fg_recheck.txt``), so a whole run would now end SIGNOFF OPEN; no whole
+run was made after the rows were written.
+
 The top's figures of that run, from its report (excerpt
 ``runs/excerpts/t11_keokuk_fg_signoff_pass1.txt``), against T09:
 

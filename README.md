@@ -14,7 +14,8 @@ banks, the crossbar and two multiply lanes.
 **The design is not signed off.** The partition gives SIGNOFF PASS (29 checks, run P05 at commit
 de3f3bc, repeating P04). The top, rebuilt from synthesis in run T11, passes 25 checks of its whole
 sign-off run, which ended SIGNOFF FAIL on hold (`slack`) and on `levels` (the partition's report
-predated the RTL change; P05 renewed it), with `clocks` and `electrical` open. The project's
+predated the RTL change; P05 renewed it), with `clocks` and `electrical` open. Rerun after P05,
+`levels` passes and hold, slew and port skew stand open under their rows in `signoff/pending`. The project's
 flat-timing and routed-bus checks fail. Each miss is listed under "Closed and open" below with its
 figure, and each stands in `signoff/pending`.
 
