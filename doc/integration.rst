@@ -30,8 +30,8 @@ View                  ``bank_partition``                     ``keokuk_fg``
 folder                ``build/bank_partition/views/``        ``build/keokuk_fg/final/``
 make target           ``make views``, which runs             ``make views``, which runs
                       ``make -C flow/bank_partition views``  ``make -C flow/keokuk_fg views``
-last written by       run T06 (a rebuild that repeated       run T09, from the result of its ECO
-                      run P04)
+last written by       run T06 (a rebuild that repeated       run T11, from the result of its
+                      run P04)                               first ECO pass
 GDS                   ``bank_partition.gds``                 ``keokuk_fg.gds``
 LEF abstract          ``bank_partition.lef``                 ``keokuk_fg.lef``
 Liberty, SS           ``bank_partition_slow.lib``            ``keokuk_fg_slow.lib``
@@ -56,8 +56,9 @@ clock-to-output figures. It is written from the flow's constraints without their
 that the view keeps the shift arcs. ASAP7 has one set of extraction rules, so the three SPEF files
 of a level hold the same parasitics. The SDC of each mode is read from ``constraints/`` on the final
 database with typical parasitics and written out as plain SDC, with every port delay resolved, so
-that it can be read without the project's own Tcl procedures. The mode SDC step was added to the
-views after run T09, and no recorded run has written these two files yet.
+that it can be read without the project's own Tcl procedures. Run T11 is the first recorded run to
+write the top's two mode SDC files. The partition's two mode SDC files have not yet been written by
+a recorded run.
 
 The SRAM (``fakeram_256x64``) has a typical view only, which timing uses at every corner with a
 derate of 10%. Every SRAM timing and power figure in these views is therefore an estimate. The top's
@@ -84,31 +85,32 @@ Clock           Pin                                   ``func``    ``shift``
 allows 30 ps of uncertainty for setup and 10 ps for hold, which must cover the jitter and skew of
 the chip's clocks at these pins. On-chip variation is 5% on cells and nets.
 
-The insertion delays below are those of run T09, the latest run that wrote hand-off views. Run T10
-took the clock tree of T09 through routing again and wrote no views. Liberty figures are those of
-the rising edge, on which every register is clocked. The partition rows give the delay from the
-partition's ``clk`` pin to its own registers, from its views of run T06.
+The insertion delays below are those of run T11, the latest run that wrote hand-off views, from
+its first ECO pass. Liberty figures are those of the rising edge, on which every register is
+clocked. The partition rows give the delay from the partition's ``clk`` pin to its own registers,
+from its views of run T06, which run T11 has not rewritten.
 
 ==========================================  ===============  =======  ===============  ===========================
 Figure (ps)                                 SS               TT       FF               Source
 ==========================================  ===============  =======  ===============  ===========================
-``clk``, ``max_clock_tree_path``            583.4            326.4    279.2            top Liberty, run T09,
+``clk``, ``max_clock_tree_path``            641.0            490.2    401.0            top Liberty, run T11,
                                                                                        estimate
-``clk``, ``min_clock_tree_path``            297.3            236.7    201.2            top Liberty, run T09,
+``clk``, ``min_clock_tree_path``            373.8            288.8    313.0            top Liberty, run T11,
                                                                                        estimate
-``ring_clk``, ``max_clock_tree_path``       58.5             44.3     36.3             top Liberty, run T09
-``ring_clk``, ``min_clock_tree_path``       53.4             40.2     32.6             top Liberty, run T09
-``clk``, mean at the top's registers        542.6            not run  327.8            flat timing, run T09
-``clk``, mean at partition registers        491.6 to 597.0   not run  312.5 to 387.9   flat timing, run T09
+``ring_clk``, ``max_clock_tree_path``       58.4             44.4     36.4             top Liberty, run T11
+``ring_clk``, ``min_clock_tree_path``       53.1             39.9     32.4             top Liberty, run T11
+``clk``, mean at the top's registers        605.1            not run  363.7            flat timing, run T11
+``clk``, mean at partition registers        569.4 to 587.5   not run  352.7 to 380.0   flat timing, run T11
 partition, ``max_clock_tree_path``          168.9            129.0    106.5            partition Liberty, run T06
 partition, ``min_clock_tree_path``          131.9            96.1     75.8             partition Liberty, run T06
 ==========================================  ===============  =======  ===============  ===========================
 
 The top's tree is rooted in the middle of the strip and balances the eight partition clock pins
-against the partition's insertion delay. After the tree of run T09 the flow had balanced the
-partition clock pins to within 20 ps. On the routed wires the partitions' mean arrivals spread over
-105.4 ps at SS, from ``u_part6`` (earliest) to ``u_part1`` (latest). The port budget misses of
-section 8 follow that spread.
+against the partition's insertion delay. In run T11 the trunk to the partitions is repeated, and
+the ECO balanced the partition clock pins again on the extracted wires. In flat timing the
+partitions' mean arrivals lie within 18.1 ps of each other at SS, from ``u_part1`` (earliest) to
+``u_part2`` (latest), and within 27.3 ps at FF. At SS they stand 17.6 to 35.7 ps before the top's
+registers, and the late port budget misses of section 8 follow from that offset.
 
 3.2 Resets
 ----------
@@ -183,7 +185,7 @@ output only. Each chain therefore links QN to SI, and a chain of n flops inverts
 times. Each ``scan_out`` bit of the top is ANDed with ``scan_mode`` and is 0 in ``func``.
 
 The chains are listed below from the scan chain files of the views, those of run T06 for the
-partition and of run T09 for the top.
+partition and of run T11 for the top.
 
 ==================  ======  =========================  ============  ==================================
 Level               Chains  ``scan_in``, ``scan_out``  Clock         Flops in each chain
@@ -192,14 +194,13 @@ Level               Chains  ``scan_in``, ``scan_out``  Clock         Flops in ea
 ``keokuk_fg``       32      [4p + c], p = 0 to 7,      ``clk``       chain c of ``u_part{p}``, 389
                             c = 0 to 3                               (c = 0 to 2) or 390 (c = 3), with
                                                                      no flop of the top
-``keokuk_fg``       6       [37:32]                    ``clk``       567 ([32], [33], [35], [36]) and
-                                                                     568 ([34], [37])
+``keokuk_fg``       6       [37:32]                    ``clk``       606 each
 ``keokuk_fg``       1       [38]                       ``ring_clk``  78
 ==================  ======  =========================  ============  ==================================
 
-A partition holds 1,557 scan flops, and the top's 39 chains hold 15,938. The shift simulation
+A partition holds 1,557 scan flops, and the top's 39 chains hold 16,170. The shift simulation
 (``scripts/scan_shift_sim.py``) passed through the 4 chains of the partition in run T06 and through
-all 39 chains of the top in run T09, with the partitions' 32 chains run through the partition's
+all 39 chains of the top in run T11, with the partitions' 32 chains run through the partition's
 netlist view.
 
 7 Register ring
@@ -243,21 +244,21 @@ x = 68.27 um.
 
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | Ports            | Driver or load    | Pins (north     | Mode      | Delay | Hold | Met in flat timing,   |
-|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run T09 (margin,      |
+|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run T11 (margin,      |
 |                  |                   | in um)          |           |       |      | late / early, ps)     |
 +==================+===================+=================+===========+=======+======+=======================+
-| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | no, -1.3 / -19.5      |
+| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | no, -16.9 / -0.0      |
 | ``bcast_valid``, |                   |                 +-----------+-------+------+-----------------------+
-| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,869.7 / +0.5  |
+| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | no, +1,854.1 / -0.0   |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | no, -18.2 / -21.0     |
+| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | no, -77.0 / +13.4     |
 | ``load_valid``,  |                   | and 68.65 to    +-----------+-------+------+-----------------------+
-| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | no, +1,852.8 / -1.0   |
+| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | yes, +1,794.0 / +13.4 |
 | ``load_data``    |                   |                 |           |       |      |                       |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | no, -67.6 / +8.2      |
+| ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | no, -104.9 / +46.8    |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,803.4 / +28.2 |
+|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,766.1 / +46.8 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | ``part_id``      | BUFx4_ASAP7_75t_R | 18.59 to 19.40  | ``func``  | 629   | 20   | constant, tied at     |
 |                  |                   |                 |           |       |      | the top               |
@@ -272,41 +273,44 @@ x = 68.27 um.
 | ``scan_in``      | BUFx4_ASAP7_75t_R | 16.91 to 17.34  | ``func``  | 629   | 20   | not judged in         |
 |                  |                   |                 |           |       |      | ``func``              |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 20   | no, -157.6 / +46.8    |
+|                  |                   |                 | ``shift`` | 2,500 | 20   | no, -33.2 / -10.2     |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +79.0 / +10.0    |
+| Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +89.1 / +10.5    |
 | ``psum_valid``,  |                   |                 +-----------+-------+------+-----------------------+
-| ``psum_data``    |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,265.0 / +10.0 |
+| ``psum_data``    |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,275.1 / +10.5 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | ``scan_out``     | 10 fF             | 17.48 to 17.92  | ``func``  | 629   | 0    | not judged in         |
 |                  |                   |                 |           |       |      | ``func``              |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,241.8 / +22.4 |
+|                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,238.4 / +21.1 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 
-The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run T09 after
-its ECO, with the current script, at SS and FF in both modes. Each partition copy carries the
-partition's extracted parasitics. In every row the worst late margin lies at SS and the worst early
-margin at FF, and those are the figures given. The column is replaced with the figures of each later
-top run.
+The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run T11 after
+its first ECO pass, with the current script, at SS and FF in both modes. Each partition copy carries
+the partition's extracted parasitics. In every row the worst late margin lies at SS and the worst
+early margin at FF, and those are the figures given. The column is replaced with the figures of each
+later top run.
 
 Flat timing judges a budget at the partition's cells on each port net. An input meets it when its
 latest arrival, counted from that copy's mean clock arrival, is no later than the input delay, and
 its earliest arrival no earlier than the hold budget. An output must change no later than the period
 less the output delay and the 30 ps setup uncertainty (284 ps in ``func``, 2,470 ps in ``shift``),
 and no earlier than its hold budget plus the 10 ps hold uncertainty. In ``shift`` the script holds
-inputs to an earliest arrival of 0 ps, where the partition's constraints give 20 ps. Against 20 ps
-the broadcast and grid-load inputs of ``u_part1`` would miss by 19.5 and 21.0 ps in ``shift``, as
-they do in ``func``. The specification gives the scan ports no budget in ``func``, and flat timing
-does not judge them there. The partition's constraints still hold them to the functional budget. The
-row bits ``load_addr[4]``, ``[8]`` and ``[9]`` are read by no cell of the partition, because the top
-decodes them.
+inputs to the earliest arrival of 20 ps that the partition's constraints give. The specification
+gives the scan ports no budget in ``func``, and flat timing does not judge them there. The
+partition's constraints still hold them to the functional budget. The row bits ``load_addr[4]``,
+``[8]`` and ``[9]`` are read by no cell of the partition, because the top decodes them.
 
-In run T09 the late misses lie at ``u_part4`` (broadcast and grid load) and ``u_part3`` (``rst_n``),
-and the early misses at ``u_part1``, whose registers are clocked latest (597.0 ps at SS). The worst
-setup of the whole flat design is -2.5 ps at SS in ``func``, and the worst hold +3.8 ps at FF. The
-worst slack of each bus through the partition ports is given in the Keokuk-FG Specification,
-section 7.
+In run T11 the late misses lie at ``u_part7`` (broadcast, ``rst_n`` and the ``shift`` scan input)
+and at one pin of ``u_part4``, ``load_valid``. They follow from the partitions' registers being
+clocked 17.6 to 35.7 ps before the top's at SS (section 3.1). ``rst_n`` reaches all eight partitions
+from one register. The early misses lie at FF, where ``u_part2/bcast_valid`` misses its 20 ps budget
+by less than 0.1 ps and the scan input of ``u_part4`` arrives 10.2 ps too early. The worst setup of
+the whole flat design is +7.8 ps at SS in ``func``. The worst hold is -30.3 ps at SS and -22.6 ps at
+FF, on the partial-force bus from ``u_part1/psum_data`` to the column 1 station, whose leaf the
+top's tree clocks 87 ps after its registers' mean. The partition's output budget is met on those
+paths. The worst slack of each bus through the partition ports is given in the Keokuk-FG
+Specification, section 7.
 
 The partition's constraints, ``constraints/bank_partition.func.sdc`` and
 ``constraints/bank_partition.shift.sdc``, are the machine-readable form of these budgets. They are
@@ -350,16 +354,16 @@ Figure                          Limit           Result                          
 ==============================  ==============  ==============================  ============
 partition power                                 33.8 mW, of which the SRAMs     P04
                                                 24.6 mW
-top power, partitions included                  298.5 mW                        T09
+top power, partitions included                  299.9 mW                        T11
 partition static IR drop        0.7%            0.33% (2.3 mV) on VDD           P04
-top static IR drop              2.3%            1.77% (12.4 mV) on VDD,         T09
+top static IR drop              2.3%            1.78% (12.4 mV) on VDD,         T11
                                                 1.46% on VSS
-both levels, VDD                3%              2.10% at most                   P04 and T09
+both levels, VDD                3%              2.11% at most                   P04 and T11
 ==============================  ==============  ==============================  ============
 
 Power is taken at TT on the testbench's workload at 943 ps, with activity from a run without cell
 delays, so glitch power is left out. The top's figure counts each partition at the 33.8 mW of its
-own run, which leaves about 28 mW for the top's own logic. The sum on VDD adds the worst drop of
+own run, which leaves about 30 mW for the top's own logic. The sum on VDD adds the worst drop of
 each level, although the two lie at different places.
 
 10 Top pins
@@ -371,7 +375,7 @@ on M4 and M6 in turn and 0.240 um deep. On the north edge they lie on M5 and M7 
 enters at the middle, and the grid data lies on both sides of it, so that the grid pin register
 spans the middle of the strip. ``grid_valid`` and ``grid_ready`` stand near the west end, because
 the phase register that answers them lies there. The positions below are those of the top's abstract
-of run T09, with x measured from the die's west edge and y from its south edge.
+of run T11, with x measured from the die's west edge and y from its south edge.
 
 ==================================================================  =====  ======  ====================
 Ports                                                               Edge   Layers  Span (um)
@@ -394,34 +398,37 @@ die (section 9).
 11 Open items
 =============
 
-The design is not signed off. The partition's whole sign-off run gives SIGNOFF PASS (run P04,
-repeated in runs T05 and T06). The top's whole sign-off run ends SIGNOFF OPEN, with 27 checks passed
-and two open (run T09). Every open item stands in ``signoff/pending`` and is listed below with its
-latest figure.
+The design is not signed off. The partition's whole sign-off run gives SIGNOFF PASS with 29 checks
+(run P05, on views identical to those of run P04). The top's whole sign-off run on the first ECO
+pass of run T11 ends SIGNOFF FAIL, with 25 checks passed, ``slack`` and ``levels`` failed and
+``clocks`` and ``electrical`` open. ``levels`` failed because the partition's sign-off report
+predated a change of the RTL, and run P05 has since signed the partition off again. Every open item
+stands in ``signoff/pending`` and is listed below with its latest figure.
 
 =====================  ==========================================================  ======
 Item                   Figure                                                      Run
 =====================  ==========================================================  ======
-slew at the top        68 pins over the 320 ps limit at SS (47 at TT, 39 at FF),   T09
-                       worst 560 ps, on long wires to the south-row partitions
-                       that run down the die's 5 um margins on M3
-slew, trial            the margins kept off M3 and M5, 119 pins over at SS         T10
-                       before any ECO against 140 for T09 at the same stage, with
-                       no ECO or sign-off run yet
-port skew at the top   3 of 476 port registers over the 47.2 ps allowed, worst     T09
-                       ``u_load_dist/pin_data[27]`` at 47.8 ps
-flat timing            worst setup -2.5 ps at SS, and the broadcast, grid-load,    T09
-                       ``rst_n`` and ``shift`` ``scan_in`` budgets missed as
-                       section 8 gives
-bus plan               2,810 breaches of the routed-bus check, mostly wires off    T09
-                       their corridors down the margins and column channels on
-                       M3 and M5 (1,024 on the broadcast), and 28 grid pin
-                       registers outside the middle of the strip
-wire density           the placed top's peak is 2.33 against a limit of 2.0        T09
-                       (99th percentile 0.97), on one tile row along the north
-                       partitions' pin edge
+hold at the top        -2.3 ps at SS and -7.6 ps at FF on 13 paths from            T11
+                       ``u_part1/psum_data`` to the column 1 station, whose
+                       leaves the top's tree clocks up to 87 ps after the
+                       registers' mean
+slew at the top        49 pins over the 320 ps limit at SS (32 at TT, 22 at FF),   T11
+                       worst ``u_part7/bcast_data[39]`` at 406 ps, all on hops
+                       to or from the south row
+port skew at the top   73 of 476 port registers over the 47.2 ps allowed, worst    T11
+                       ``u_load_dist/pin_data[206]`` at 50.3 ps, the grid pin
+                       registers standing below their pins near the clock root
+flat timing            worst hold -30.3 ps at SS and -22.6 ps at FF, and the       T11
+                       broadcast, grid-load, ``rst_n`` and ``shift``
+                       ``scan_in`` budgets missed as section 8 gives
+bus plan               1,242 breaches of the routed-bus check with every station   T11
+                       in its place, 916 of them on the broadcast (442 wires off
+                       their corridors on M3 and M5 down the column channels,
+                       326 east-west wires in the row channel outside the column
+                       spans, 148 just below the strip's edge), 319 on the
+                       partial-force return and 7 on the grid load
 =====================  ==========================================================  ======
 
-Later flow changes aimed at several of these items have had no recorded run yet, apart from the
-margin trial of run T10.
-
+Wire density, open after run T09, passes in run T11 with a peak of 1.24 (99th percentile 0.90). A
+second ECO pass of run T11 added the port skew and hold fixes that are now part of the flow's one
+ECO pass. It stopped at a pin that the router could not reach and has no sign-off run yet.
