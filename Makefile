@@ -108,7 +108,21 @@ top_signoff: stamps_restore
 	  "top_wire_density=openroad -python -no_init -exit scripts/wire_density.py $(TOP_RESULTS)/3_place.odb --png build/checks/top_wire_density.png"
 	$(MAKE) stamps_record
 
-signoff: partition_signoff top_signoff
+# The partition's checks run while the top is built on its views; the top's
+# checks start once both have ended, since 'levels' reads the partition's
+# report. Every check runs, and the target fails if any level fails.
+signoff: stamps_restore
+	$(MAKE) -C flow/bank_partition views
+	mkdir -p build/logs
+	$(MAKE) partition_signoff >build/logs/partition_signoff.log 2>&1 & partition=$$!; \
+	$(MAKE) -C flow/keokuk_fg views; views=$$?; \
+	wait $$partition; part=$$?; \
+	cat build/logs/partition_signoff.log; \
+	echo "partition_signoff: exit $$part; keokuk_fg views: exit $$views"; \
+	test $$views -eq 0 || exit 1; \
+	$(MAKE) top_signoff; top=$$?; \
+	echo "partition_signoff: exit $$part; top_signoff: exit $$top"; \
+	test $$part -eq 0 && test $$top -eq 0
 
 early:
 	$(SIGNOFF) run signoff/bank_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(JOBS) --out build/early/bank_partition

@@ -187,13 +187,15 @@ source [file join $::env(PROJECT_ROOT) flow common slvt_limit.tcl]
 # Legalization
 # ----------------------------------------------------------------------------
 
-# Unchanged cells are locked, so that only new and resized cells move.
+# Unchanged cells are locked, so that only new, resized and moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 1] != [footprint [$inst getMaster]]} continue
+  set previous [dict get $cells_before $name]
+  if {[lindex $previous 1] != [footprint [$inst getMaster]]} continue
+  if {[lrange $previous 2 end] ne [list {*}[$inst getOrigin] [$inst getOrient]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -299,11 +301,12 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 set route_options [concat [list -output_drc $::env(REPORTS_DIR)/${stage}_drc.rpt \
   -output_maze $::env(OBJECTS_DIR)/${stage}_maze.log] $route_options]
 
-# On DRT-1231 the pins are read back from this session's log, so that the
-# rerun can name their nets.
-if {[catch {log_cmd detailed_route {*}$route_options} message]} {
+# On DRT-1231 the pins are read back from this session's log. Their nets'
+# wires are destroyed and routed again, globally and then in detail, once
+# in this session; a second stop names them for a rerun.
+proc access_failed_nets {block} {
   set nets {}
-  set log_file $::env(LOG_DIR)/[setting RUN_LOG_NAME_STEM $stage].log
+  set log_file $::env(LOG_DIR)/[setting RUN_LOG_NAME_STEM $::stage].log
   if {[file readable $log_file]} {
     set channel [open $log_file]
     foreach {line pin} [regexp -all -inline {DRT-1231\]\s+Pin (\S+) does not have access point} [read $channel]] {
@@ -312,6 +315,26 @@ if {[catch {log_cmd detailed_route {*}$route_options} message]} {
     }
     close $channel
   }
+  return [lsort -unique $nets]
+}
+
+set route_failed [catch {log_cmd detailed_route {*}$route_options} message]
+if {$route_failed} {
+  set nets [access_failed_nets $block]
+  if {[llength $nets]} {
+    utl::warn FLW 1110 "Detailed routing stopped at pins without access on [llength $nets] nets;\
+      their wires are destroyed and routed again: $nets"
+    log_cmd global_route -start_incremental
+    foreach name $nets {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    log_cmd global_route -end_incremental
+    set route_failed [catch {log_cmd detailed_route {*}$route_options} message]
+  }
+}
+if {$route_failed} {
+  set nets [access_failed_nets $block]
   write_db [file rootname $output]-failed.odb
   if {[llength $nets]} {
     utl::error FLW 1106 "Detailed routing stopped at pins without access. Run again with\

@@ -234,6 +234,12 @@ global_connect
 source [file join $::env(PROJECT_ROOT) flow keokuk_fg port_skew.tcl]
 
 # ----------------------------------------------------------------------------
+# Slew on the hops to and from the south row
+# ----------------------------------------------------------------------------
+
+source [file join $::env(PROJECT_ROOT) flow keokuk_fg south_hop_slew.tcl]
+
+# ----------------------------------------------------------------------------
 # Useful skew at setup misses
 # ----------------------------------------------------------------------------
 

@@ -14,6 +14,7 @@ source [file join $::env(PROJECT_ROOT) flow keokuk_fg partition_clock.tcl]
 
 set port_skew_limit 38.0
 set port_skew_cell  BUFx2_ASAP7_75t_L
+set port_skew_fanout 6
 
 proc port_traced {iterm forward depth} {
   set net [$iterm getNet]
@@ -66,11 +67,19 @@ for {set round 0} {$round < 3} {incr round} {
   set early [early_port_registers $port_skew_limit]
   if {[dict size $early] == 0} break
   dict for {leaf registers} $early {
-    set pins [lmap inst $registers { get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK" }]
-    insert_buffer -buffer_cell $port_skew_cell -load_pins $pins \
-      -buffer_name clock_port_skew_$port_skew_added -net_name clock_port_skew_${port_skew_added}_net
-    [[[lindex $registers 0] findITerm CLK] getNet] setSigType CLOCK
-    incr port_skew_added
+    # Neighbours in x share a buffer, at most port_skew_fanout of them, so
+    # that the buffer's own output slew stays inside the clock limit (run
+    # T11's second pass: 21 clock pins at 61.2 ps against 60 ps at TT
+    # behind buffers that took a whole leaf's early registers).
+    set registers [lsort -integer -index 1 [lmap inst $registers { list $inst [lindex [$inst getLocation] 0] }]]
+    for {set first 0} {$first < [llength $registers]} {incr first $port_skew_fanout} {
+      set group [lmap entry [lrange $registers $first [expr {$first + $port_skew_fanout - 1}]] { lindex $entry 0 }]
+      set pins [lmap inst $group { get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK" }]
+      insert_buffer -buffer_cell $port_skew_cell -load_pins $pins \
+        -buffer_name clock_port_skew_$port_skew_added -net_name clock_port_skew_${port_skew_added}_net
+      [[[lindex $group 0] findITerm CLK] getNet] setSigType CLOCK
+      incr port_skew_added
+    }
   }
 }
 utl::info FLW 1161 [format "Port registers: %d, %d clock buffers added for early ones, %d still early by more than %.0f ps" \

@@ -72,7 +72,8 @@ Open, each with its figure from run T11:
   pin-access error of the router and has no sign-off run yet (runs/t11).
 - Two weaknesses found in the register ring's crossing and the reference model
   (`doc/design_review.rst`, section 3) are not fixed.
-- Release 1.0 has not been made: the clean `make signoff` on a release commit is still to be run.
+- Release 1.0 is the commit named so in the history. Its clean `make signoff` is run R1; until that
+  run has ended, the figures above are those of the runs they name.
 
 ## RTL freeze
 
