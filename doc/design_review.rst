@@ -216,7 +216,8 @@ budgets of the two new stages, and the 33-bit range of the tree.
 
 The following were found by working cases through the RTL and the reference model while the
 register map was completed, W1 also in a simulation harness that is not part of the repository.
-Neither is fixed, and no test of the repository covers either.
+W2 is fixed in the reference model and covered by a test. W1 is not fixed, and no test of the
+repository covers it.
 
 ====  =========  ==============================================  ======================================  ================================
 No.   Severity   Failing case                                    Fix                                     Covered by
@@ -230,9 +231,10 @@ W1    moderate   A clear is written to ``ERR_CLEAR``, a core     None yet. The c
                  ``ERR_COUNT``, ``STATUS[1]`` and ``ERR_TAG``
                  can each take a different clear.
 
-W2    minor      After a clear, the reference model sets         None yet. The model is to keep the      No test reads ``ERR_TAG``
-                 ``ERR_TAG`` to 0, where the RTL and the         stored tag, as the RTL does.            between a clear and the next
-                 interface keep the stored tag (meaningful only                                          error.
-                 while ``STATUS[1]`` is 1).
+W2    minor      After a clear, the reference model sets         The model keeps the stored tag through  ``ring_regs``, which reads
+                 ``ERR_TAG`` to 0, where the RTL and the         a clear, as the RTL does, and sets it   ``ERR_TAG`` after each of two
+                 interface keep the stored tag (meaningful only  to 0 at a core reset (Keokuk-FG         clears, before the next error,
+                 while ``STATUS[1]`` is 1).                      Interface, section 7.4).                and compares it with the values
+                                                                                                         of the model.
 ====  =========  ==============================================  ======================================  ================================
 

@@ -415,9 +415,9 @@ error is counted at the same edge, the clear acts first and the error then count
 ``ERR_COUNT`` is 1, ``STATUS[1]`` is 1 and ``ERR_TAG`` holds that atom's tag. Around a core reset
 a clear can act late, or twice, as section 6.1 states.
 
-The value of ``ERR_TAG`` after a clear, until the next atom in error, is not established. The RTL
-keeps the previous tag, and the reference model gives 0. A checker should therefore compare
-``ERR_TAG`` only while ``STATUS[1]`` is 1, or after a core reset with no error since, when it is 0.
+A clear leaves ``ERR_TAG`` unchanged. Until the next atom in error it still holds the tag from
+before the clear, while ``STATUS[1]`` is 0 to show that the tag is no longer current. A core reset
+sets ``ERR_TAG`` to 0 (section 6.1).
 
 7.5 Crossing and freshness
 --------------------------

@@ -251,11 +251,17 @@ def gather(grid, atom):
 
 class ErrorLog:
     def __init__(self):
-        self.clear()
+        self.reset()
 
-    def clear(self):
+    def reset(self):
         self.count = 0
         self.tag = 0
+        self.valid = False
+
+    # ERR_TAG keeps the last tag through a clear, as the RTL does.
+    # Only STATUS[1] says whether it belongs to an error since the clear.
+    def clear(self):
+        self.count = 0
         self.valid = False
 
     def record(self, tag, error):
@@ -388,6 +394,14 @@ def self_check():
     log.record(6, True)
     log.clear_then_record(7, True)
     assert (log.count, log.tag, log.valid) == (1, 7, True)
+    log.clear()
+    assert (log.count, log.tag, log.valid) == (0, 7, False)
+    log.record(8, False)
+    assert (log.count, log.tag, log.valid) == (0, 7, False)
+    log.record(9, True)
+    assert (log.count, log.tag, log.valid) == (1, 9, True)
+    log.reset()
+    assert (log.count, log.tag, log.valid) == (0, 0, False)
 
     log = ErrorLog()
     log.record(0x1234, True)

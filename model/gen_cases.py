@@ -4,6 +4,7 @@
 # Writes the testbench vectors into tests/cases
 # ============================================================================
 
+import copy
 import math
 import random
 import sys
@@ -200,6 +201,18 @@ def write_atoms(name, entries):
     lines.append(f"{SENTINEL_GROUP << 180:046x}")
     (OUT / name).write_text("\n".join(lines) + "\n")
     return entries
+
+
+def write_registers(name, checks):
+    """checks: [ErrorLog], one line each, read in order by the testbench"""
+    lines = header("check[51:48] status[47:32] count[31:16] tag[15:0]")
+    for check, log in enumerate(checks):
+        status = m.register_value(m.REG_STATUS, 2, log)
+        count = m.register_value(m.REG_ERR_COUNT, 2, log)
+        tag = m.register_value(m.REG_ERR_TAG, 2, log)
+        lines.append(f"{check << 48 | status << 32 | count << 16 | tag:013x}")
+    lines.append(f"{SENTINEL_GROUP << 48:013x}")
+    (OUT / name).write_text("\n".join(lines) + "\n")
 
 
 def full_rows(rng, grid, group=0):
@@ -432,11 +445,31 @@ def phases(rng, tags, base):
     write_atoms("atoms_phases.hex", entries)
 
 
+def record_group(log, entries, group):
+    for entry_group, result in entries:
+        if entry_group == group:
+            log.record(result.atom.tag, result.error)
+
+
 def ring_regs(rng, tags, grid):
     entries = gathered(grid, 0, parity_mix(rng, tags, grid, 7, 13), rng)
     entries += gathered(grid, 1, [parity_atom(rng, tags, grid, False) for _ in range(200)], rng)
     entries += gathered(grid, 2, [parity_atom(rng, tags, grid, True) for _ in range(10)], rng)
     write_atoms("atoms_ring_regs.hex", entries)
+
+    # Error registers at each check of the run, with its clears
+    log = m.ErrorLog()
+    checks = [copy.copy(log)]
+    record_group(log, entries, 0)
+    checks.append(copy.copy(log))
+    record_group(log, entries, 1)
+    log.clear()
+    checks.append(copy.copy(log))
+    record_group(log, entries, 2)
+    checks.append(copy.copy(log))
+    log.clear()
+    checks.append(copy.copy(log))
+    write_registers("regs_ring_regs.hex", checks)
 
 
 def main():

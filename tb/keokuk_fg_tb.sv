@@ -149,6 +149,7 @@ module keokuk_fg_tb;
 
   localparam int    ATOM_ENTRIES  = 4096;
   localparam int    ROW_ENTRIES   = 8200;
+  localparam int    CHECK_ENTRIES = 16;
   localparam int    EXTRA_ROWS    = 4100;
   localparam int    MESSAGES      = 30;
   localparam int    STALL_CYCLES  = 300;
@@ -262,14 +263,17 @@ module keokuk_fg_tb;
 
   // atoms: group[183:180] flags[179:176] force[175:80] atom[79:0]
   // rows:  group[271:268] row[267:256] data[255:0]
-  logic [183:0] atoms_mem [0:ATOM_ENTRIES-1];
-  logic [271:0] rows_mem  [0:ROW_ENTRIES-1];
+  // regs:  check[51:48] status[47:32] count[31:16] tag[15:0]
+  logic [183:0] atoms_mem  [0:ATOM_ENTRIES-1];
+  logic [271:0] rows_mem   [0:ROW_ENTRIES-1];
+  logic [51:0]  checks_mem [0:CHECK_ENTRIES-1];
 
   bit [95:0]    expect_force [int];
   bit           expect_error [int];
 
   int atom_count = 0;
   int row_count [2] = '{0, 0};
+  int check_count = 0;
 
   // Each file ends in a line of group F and zeros; without it the file is missing or cut
   function automatic void load_atoms(string name);
@@ -297,6 +301,17 @@ module keokuk_fg_tb;
       n = 0;
     end
     row_count[start == 0 ? 0 : 1] = n;
+  endfunction
+
+  function automatic void load_checks(string name);
+    $readmemh({"tests/cases/", name}, checks_mem);
+    check_count = 0;
+    while (check_count < CHECK_ENTRIES && checks_mem[check_count] != {4'hF, 48'd0})
+      check_count++;
+    if (check_count == CHECK_ENTRIES) begin
+      fail($sformatf("tests/cases/%s has no end line", name));
+      check_count = 0;
+    end
   endfunction
 
   // An atom queue entry is a line of atoms_mem, or with REPLAY set a line
@@ -853,6 +868,18 @@ module keokuk_fg_tb;
     if (expected_count() > 0)
       expect_register(8'h04, 16'(error_tags[error_base]), what);
     expect_register(8'h02, status, what);
+  endtask
+
+  // STATUS, ERR_COUNT and ERR_TAG against the model's values at one check
+  // of the run. ERR_TAG is compared even while STATUS[1] is 0.
+  task automatic expect_model(int check, string what);
+    if (check >= check_count || checks_mem[check][51:48] != 4'(check)) begin
+      fail($sformatf("%s: no line for check %0d in the register file", what, check));
+      return;
+    end
+    expect_register(8'h02, checks_mem[check][47:32], what);
+    expect_register(8'h03, checks_mem[check][31:16], what);
+    expect_register(8'h04, checks_mem[check][15:0], what);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1638,6 +1665,7 @@ module keokuk_fg_tb;
     bit [15:0] value;
     load_rows("rows_parity.hex", 0);
     load_atoms("atoms_ring_regs.hex");
+    load_checks("regs_ring_regs.hex");
     start(1'b0);
     ring_wait(40);
 
@@ -1646,6 +1674,7 @@ module keokuk_fg_tb;
     expect_register(8'h01, CONFIG_VALUE, "CONFIG");
     expect_errors("after reset", 1'b0);
     expect_register(8'h04, 16'h0000, "ERR_TAG after reset");
+    expect_model(0, "model after reset");
     foreach (others[i])
       expect_register(others[i], 16'h0000, "unmapped or write-only");
 
@@ -1670,6 +1699,7 @@ module keokuk_fg_tb;
     queue_atoms(0);
     wait_quiet();
     expect_errors("seven bad atoms", 1'b0);
+    expect_model(1, "model after seven bad atoms");
 
     // Clears that are not executed here
     ring_write(8'h05, 16'h0000, 6'd3);
@@ -1713,18 +1743,22 @@ module keokuk_fg_tb;
     expect_register(8'h02, 16'h0006, "STATUS during a gather stream");
     wait_quiet();
 
+    // ERR_TAG kept through a clear
     ring_write(8'h05, 16'($urandom));
     error_base = error_tags.size();
     ring_wait(20);
     expect_errors("after ERR_CLEAR", 1'b0);
+    expect_model(2, "model after ERR_CLEAR");
 
     queue_atoms(2);
     wait_quiet();
     expect_errors("ten bad atoms", 1'b0);
+    expect_model(3, "model after ten bad atoms");
     ring_write(8'h05, 16'h0000);
     error_base = error_tags.size();
     ring_wait(20);
     expect_errors("after a second ERR_CLEAR", 1'b0);
+    expect_model(4, "model after a second ERR_CLEAR");
     ring_read(8'h00, value);
   endtask
 
