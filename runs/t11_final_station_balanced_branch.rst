@@ -192,6 +192,79 @@ Detailed routing then stopped at a pin without an access point::
 It was started again with that net named. Both edits are now part of the one ECO pass of the
 flow: ``eco_setup.tcl`` sources ``port_skew.tcl``, and the ECO's hold margin is 15 ps.
 
+Its result (variant ``eco2``) was judged by ``signoff run signoff/keokuk_fg.toml --only
+levels,slack,clocks,electrical -D variant=eco2`` (excerpt
+``runs/excerpts/t11_keokuk_fg_signoff_pass2.txt``):
+
+==========================  =============================  =============================
+Item                        first pass                     second pass
+==========================  =============================  =============================
+setup, func, SS             +10.9 ps                       +9.7 ps
+hold, func, FF              -7.6 ps (13 paths)             +8.0 ps
+port skew, clk, SS          50.3 ps, 73 of 476 over        45.2 ps of 47.15, none over
+clock pin slew, TT          pass                           21 of 3,722 pins over, 61.2 ps
+data slew, SS               49 pins over, worst 406 ps     47 pins over, worst 406 ps
+==========================  =============================  =============================
+
+Slack passes, and sign-off asked for the pending row on it to be taken out. Port skew passes, but
+the twelve clock buffers of ``port_skew.tcl`` each took every early register of a leaf, and the
+largest groups left 21 clock pins 1.2 ps over the 60 ps limit at TT. ``port_skew.tcl`` now gives
+a buffer at most six neighbouring registers.
+
+Slew what-if
+------------
+
+On the second pass's database and sign-off parasitics at SS, every driver of the 47 slew misses
+was replaced in OpenSTA by a larger buffer (``/work``-local script, not kept): the worst pin went
+from 406.4 ps to 376.8 ps (BUFx12f), 369.8 ps (BUFx16f) and 364.0 ps (BUFx24), with all 47 still
+over. The wire's own resistance, not the driver, sets these slews. The worst net,
+``u_part7/bcast_data[39]``, had its hop buffer in the strip at x = 467.3 um above its pin
+(x = 466.8 um), but its route ran 28 um west and 18 um north through the strip on M2 to M5, took
+M7 down over the north row at x = 438.7 um and ran 25 um east on M6 in the row channel to the pin.
+``flow/keokuk_fg/south_hop_slew.tcl``, sourced by the ECO's setup, therefore puts a BUFx6f at each
+end of the M7 run, at the x where the router took M7, and moves the hop buffer there when it
+drives nothing else. On the second pass's database it selects 107 nets over 290 ps at SS on the
+ECO's extracted wires: 79 get repeaters at their M7 run, 17 with one load and no long M7 run get
+one at the middle of their longest M2 to M6 run (the die margins and the middle column channel),
+two buffer drivers are sized to BUFx6f, and nine (292 to 314 ps, none over 320 ps at sign-off)
+are left.
+
+Third ECO pass
+==============
+
+A third pass (variant ``eco3``) ran ``flow/common/eco.tcl`` on the second pass's result with
+``south_hop_slew.tcl`` as its only edit ahead of repair, 4 threads. A first start failed at once:
+the script's settings were read inside the flow's hook procedure, where they are local, so they
+are now global. The ECO had also locked every cell with an unchanged footprint before detailed
+placement, moved ones included, so the 80 moved hop buffers would have stayed where they were put;
+it now locks only cells that kept their place. From its log::
+
+    [INFO FLW-1170] South-row hops over 290.0 ps at SS: 98 given repeaters at their M7 run (96 buffers added, 79 drivers moved); 9 misses left
+    [INFO FLW-1103] ECO cells: 160 added, 0 removed, 3 resized, 0 flavour swaps, 80 moved
+    [INFO FLW-1108] Router violations after ECO: 0
+    [INFO FLW-1101] After ECO, slow: setup WNS 11.5 ps, TNS 0.0 ps, hold WNS 32.5 ps, TNS 0.0 ps
+    [INFO FLW-1101] After ECO, fast: setup WNS 181.5 ps, TNS 0.0 ps, hold WNS 11.8 ps, TNS 0.0 ps
+
+Detailed routing took 2,975 violations at its first iteration down to none. Sign-off on the result
+(``--only levels,slack,clocks,electrical -D variant=eco3``, excerpt
+``runs/excerpts/t11_keokuk_fg_signoff_pass3.txt``):
+
+==========================  =============================  =============================
+Item                        second pass                    third pass
+==========================  =============================  =============================
+setup, func, SS             +9.7 ps                        +11.5 ps
+hold, func, FF              +8.0 ps                        +15.0 ps
+port skew, clk, SS          45.2 ps of 47.15               45.1 ps of 47.15
+clock pin slew, TT          21 pins over, 61.2 ps          21 pins over, 61.2 ps
+data slew, SS               47 pins over, worst 406 ps     1 pin over, 341.6 ps
+==========================  =============================  =============================
+
+The one pin left, ``place20005/A``, is fed by a BUFx16f repair buffer in the row channel at
+x = 143.9 um, whose wire runs up the column channel to the strip. It was under 290 ps on the
+second pass's wires and was routed again in this pass. The clock-pin slew is that of the second
+pass's port-skew buffers, which this pass did not touch; the grouping by six is in the flow's one
+ECO pass and was not run here.
+
 What stays open
 ===============
 

@@ -88,7 +88,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 # grid-load pin registers (pins) are held below their pins.
 # The top's own chains are stitched once the cells have their places and
 # before they are legalized, so that repair sees the scan wires.
-export STATION_ANCHORS       = launch middle pair0 pair1 final pins
+export STATION_ANCHORS       = launch middle pair0 pair1 final reset pins
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/station_anchor.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 

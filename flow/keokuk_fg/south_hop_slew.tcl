@@ -1,26 +1,12 @@
 # ============================================================================
 # south_hop_slew.tcl
-# Repeaters at both ends of the M7 hop over the north row, on extracted wires
+# Repeaters at both ends of slow south-row hops
 # ============================================================================
 
-# Sourced by the ECO ahead of repair, with the routed top's parasitics read.
-# In run T11 every slew miss at SS lay on a hop to or from the south row. The
-# router had taken the M7 track over the north partition up to 28 um east or
-# west of the south pin, and the stage ran 25 um on M6 in the row channel and
-# 50 um on M2 to M5 in the strip besides its 115 um of M7. A larger driver
-# does not help: in a what-if on that database (BUFx6f to BUFx12f, BUFx16f
-# and BUFx24 on the 47 misses) the worst pin went from 406 ps only to 377,
-# 370 and 364 ps, since the wire's own resistance sets the slew.
-#
-# Each net with a sink above the target below gets a repeater at each end of
-# its M7 run, at the x where the router took M7: one on the strip's first
-# rows, one in the row channel. A hop buffer of the net that drives nothing
-# else is moved there instead of adding one. The stage over the north row is
-# then the M7 run alone, about 115 um, where the repeater plan
-# (doc/repeaters.rst) allows 283 um to a BUFx6f. A net with one load whose
-# miss has no long M7 run gets one repeater at the middle of its longest run
-# on M2 to M6; any other is given a BUFx6f for a smaller buffer driver, or
-# listed and left.
+# The router often takes the M7 track over the north row some way from the
+# south pin and finishes the stage on M2 to M6, and a larger driver gains
+# little there because the wire's resistance sets the slew. Each slow net
+# therefore gets a BUFx6f at both ends of its M7 run, where the router put it.
 
 set ::hop_slew_target   290.0
 set ::hop_min_m7        60.0
@@ -28,6 +14,7 @@ set ::hop_cell          BUFx6f_ASAP7_75t_L
 set ::hop_strip_y       240.3
 set ::hop_channel_y     121.5
 set ::hop_strip_south   237.87
+set ::hop_channel_south 117.45
 set ::hop_channel_north 125.55
 
 set ::hop_block [ord::get_db_block]
@@ -219,6 +206,44 @@ foreach net [$::hop_block getNets] {
   }
   lappend ::hop_fixed [list [$net getName] [format %.1f $worst] [format %.1f $x]]
 }
+# ----------------------------------------------------------------------------
+# Detours through the row channel
+# ----------------------------------------------------------------------------
+
+# A buffer in the row channel that joins two strip pins takes its net over
+# the north row and back, so it moves into the strip.
+set ::hop_detours {}
+foreach inst [$::hop_block getInsts] {
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::hop_dbu}]
+  if {$y < $::hop_channel_south || $y > $::hop_channel_north} continue
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} { set input $iterm } elseif {[$iterm isOutputSignal]} { set output $iterm }
+  }
+  if {$input eq "" || $output eq "" || [hop_movable $output] == 0} continue
+  set ends {}
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { lappend ends $iterm }
+  }
+  set loads [hop_inputs [$output getNet]]
+  if {[llength $ends] != 1 || ![llength $loads]} continue
+  if {[llength [[$input getNet] getBTerms]] || [llength [[$output getNet] getBTerms]]} continue
+  if {[llength [hop_select [concat $ends $loads] {$y <= $::hop_strip_south}]]} continue
+  set x 0.0
+  foreach load $loads {
+    set load_box [[$load getInst] getBBox]
+    set x [expr {$x + ([$load_box xMin] + [$load_box xMax]) / 2.0 / $::hop_dbu}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  hop_place $inst $x $::hop_strip_y
+  lappend ::hop_detours [list [$inst getName] [format "%.1f %.1f to %.1f" [expr {[$box xMin] / double($::hop_dbu)}] $y $x]]
+}
+foreach entry $::hop_detours { utl::info FLW 1173 "row-channel detour moved into the strip: $entry" }
+
 utl::info FLW 1170 "South-row hops over $::hop_slew_target ps at SS: [llength $::hop_fixed] given repeaters at\
   their M7 run ($::hop_added buffers added, $::hop_moved drivers moved); [llength $::hop_left] misses left"
 foreach entry $::hop_fixed { utl::info FLW 1171 "hop repeaters: $entry" }

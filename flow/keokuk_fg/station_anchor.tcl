@@ -18,8 +18,12 @@
 # end of the strip; held only at the middle station, run T08 drew it to the
 # middle as well (median x 281.4 um after the tree).
 #
+# The partitions' reset register drives all eight rst_n pins. Left at the
+# strip's west end it missed the reset budget of u_part7, so it is held at
+# the middle on the strip's first rows.
+#
 # The registers of each station named in STATION_ANCHORS (launch, middle,
-# pair0, pair1, final; default all five) are held FIRM on a grid of rows
+# pair0, pair1, final, reset; default all six) are held FIRM on a grid of rows
 # and sites in a box of the strip through global placement;
 # global_place_post.tcl releases them, and detailed placement legalizes
 # them from there. Sizes are in um; a box's rise is its height above the
@@ -62,12 +66,13 @@ set stations [dict create \
   middle [list {^u_bcast_station/bcast_(?:data|valid)\M} -1 $middle 4.0] \
   pair0  [list $pair_pattern 0 [pair_channel 0] 4.0] \
   pair1  [list $pair_pattern 1 [pair_channel 1] 4.0] \
-  final  [list {^u_reduction/(?:final_(?:operand|parity|valid)\M|sum\[\d+\]|sum_parity\M|sum_valid\M)} -1 $middle 22.5]]
+  final  [list {^u_reduction/(?:final_(?:operand|parity|valid)\M|sum\[\d+\]|sum_parity\M|sum_valid\M)} -1 $middle 22.5] \
+  reset  [list {^u_reset_tree/rst_part_n\M} -1 $middle 0.5]]
 
 # The held registers, for global_place_post.tcl in the same session
 set ::station_anchored {}
 
-set anchors [expr {[info exists ::env(STATION_ANCHORS)] ? $::env(STATION_ANCHORS) : "launch middle pair0 pair1 final pins"}]
+set anchors [expr {[info exists ::env(STATION_ANCHORS)] ? $::env(STATION_ANCHORS) : "launch middle pair0 pair1 final reset pins"}]
 set pin_station [expr {"pins" in $anchors}]
 set anchors [lsearch -all -inline -not -exact $anchors pins]
 
@@ -81,7 +86,7 @@ set all_rows [lsort -integer -index 0 -unique $all_rows]
 
 foreach station $anchors {
   if {![dict exists $stations $station]} {
-    utl::error FLW 1145 "unknown station $station in STATION_ANCHORS (launch, middle, pair0, pair1, final, pins)"
+    utl::error FLW 1145 "unknown station $station in STATION_ANCHORS (launch, middle, pair0, pair1, final, reset, pins)"
   }
   lassign [dict get $stations $station] pattern pair centre rise
 

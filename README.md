@@ -68,10 +68,13 @@ Open, each with its figure from run T11:
   18.1 ps of each other at SS (T09: 105.4 ps), 17.6 to 35.7 ps before the top's registers.
 - Routed buses: 1,242 breaches of the plan (T09: 2,810), wires off their corridors in the column
   channels and east-west wires in the row channel; every station is in its place.
-- A second ECO pass with the port-skew and hold fixes (now in the flow's one pass) stopped at a
-  pin-access error of the router and has no sign-off run yet (runs/t11).
-- Two weaknesses found in the register ring's crossing and the reference model
-  (`doc/design_review.rst`, section 3) are not fixed.
+- Two further ECO passes on T11's routed top were judged by sign-off (runs/t11). The second, with
+  the port-skew and 15 ps hold fixes, met slack and port skew and left 21 clock pins 1.2 ps over
+  their slew limit. The third, with repeaters at both ends of each slow south-row hop, left one
+  data pin over the slew limit (341.6 ps) against 47. Both fixes are in the flow's one ECO pass.
+- The register ring's clear can cross a ring reset badly (weakness W1 of `doc/design_review.rst`,
+  section 3), which is not fixed. Weakness W2, where the reference model cleared `ERR_TAG`, is fixed
+  at commit 5012daa and covered by the `ring_regs` test.
 - Release 1.0 is the commit named so in the history. Its clean `make signoff` is run R1; until that
   run has ended, the figures above are those of the runs they name.
 
