@@ -265,6 +265,29 @@ second pass's wires and was routed again in this pass. The clock-pin slew is tha
 pass's port-skew buffers, which this pass did not touch; the grouping by six is in the flow's one
 ECO pass and was not run here.
 
+Flat timing of the third pass (``scripts/flat_timing.sh`` on its views, ``build/flat_eco3``) fails
+in all four sessions. The repeaters took the broadcast's late margin from -16.9 to +33.4 ps and
+the partial-force hold from -30.3 to +15.4 ps, but the reset got worse and broadcast hold at FF
+fell just short:
+
+=====================================  ===================  ===================
+Item, func                             first pass           third pass
+=====================================  ===================  ===================
+worst setup, SS                        +7.8 ps              -17.1 ps (reset)
+worst hold, SS                         -30.3 ps             +15.4 ps
+worst hold, FF                         -22.6 ps             +0.5 ps
+broadcast late margin, SS              -16.9 ps             +33.4 ps
+grid load late margin, SS              -77.0 ps             -76.1 ps
+reset late margin, SS                  -104.9 ps            -129.7 ps
+broadcast early margin, FF             --                   -1.2 ps (u_part2/bcast_valid)
+scan input late margin, shift SS       -33.2 ps             -22.2 ps
+=====================================  ===================  ===================
+
+The worst setup path is ``u_reset_tree/rst_part_n`` to ``u_part7/rst_n_q``, the same wire as the
+reset budget. Holding that register at the strip's middle (station ``reset``) and moving the
+row-channel detour of ``u_part4/load_valid`` into the strip are in the flow since a0935c1, after
+the release commit.
+
 What stays open
 ===============
 
