@@ -14,7 +14,7 @@ TOP_ECO_RESULTS   = build/keokuk_fg/results/asap7/keokuk_fg/eco
 EARLY_VIEWS       = $(ROOT)/build/bank_partition/early_views
 
 .PHONY: check cases fourstate function partition_place top_synth top_place \
-        early views partition_signoff top_signoff flat signoff stamps_restore stamps_record clean
+        early views partition_signoff partition_checks top_signoff top_checks flat signoff stamps_restore stamps_record clean
 
 # ----------------------------------------------------------------------------
 # CI: the checks that every landing runs
@@ -77,6 +77,9 @@ views: stamps_restore
 
 partition_signoff: stamps_restore
 	$(MAKE) -C flow/bank_partition views
+	$(MAKE) partition_checks
+
+partition_checks:
 	scripts/run_checks.sh \
 	  "partition_signoff=$(SIGNOFF) run signoff/bank_partition.toml -j $(JOBS) --out build/signoff/bank_partition" \
 	  "partition_scan_shift=python3 scripts/scan_shift_sim.py $(PARTITION_VIEWS)/bank_partition.v $(PARTITION_VIEWS)/bank_partition_scan_chains.txt --tie rst_n=1" \
@@ -98,6 +101,9 @@ TOP_SCAN_BLOCKS = $(foreach index,0 1 2 3 4 5 6 7,--block u_part$(index):$(shell
 
 top_signoff: stamps_restore
 	$(MAKE) -C flow/keokuk_fg views
+	$(MAKE) top_checks
+
+top_checks:
 	scripts/run_checks.sh \
 	  "top_signoff=$(SIGNOFF) run signoff/keokuk_fg.toml -j $(JOBS) --out build/signoff/keokuk_fg" \
 	  "top_flat=$(MAKE) flat" \
@@ -110,18 +116,20 @@ top_signoff: stamps_restore
 
 # The partition's checks run while the top is built on its views; the top's
 # checks start once both have ended, since 'levels' reads the partition's
-# report. Every check runs, and the target fails if any level fails.
+# report. Each level's views are written once: the views recipes always
+# run, and partition views rewritten during the top's build made the top's
+# next make start again from synthesis.
 signoff: stamps_restore
 	$(MAKE) -C flow/bank_partition views
 	mkdir -p build/logs
-	$(MAKE) partition_signoff >build/logs/partition_signoff.log 2>&1 & partition=$$!; \
+	$(MAKE) partition_checks >build/logs/partition_checks.log 2>&1 & partition=$$!; \
 	$(MAKE) -C flow/keokuk_fg views; views=$$?; \
 	wait $$partition; part=$$?; \
-	cat build/logs/partition_signoff.log; \
-	echo "partition_signoff: exit $$part; keokuk_fg views: exit $$views"; \
+	cat build/logs/partition_checks.log; \
+	echo "partition checks: exit $$part; keokuk_fg views: exit $$views"; \
 	test $$views -eq 0 || exit 1; \
-	$(MAKE) top_signoff; top=$$?; \
-	echo "partition_signoff: exit $$part; top_signoff: exit $$top"; \
+	$(MAKE) top_checks; top=$$?; \
+	echo "partition checks: exit $$part; top checks: exit $$top"; \
 	test $$part -eq 0 && test $$top -eq 0
 
 early:

@@ -8,7 +8,7 @@
 # little there because the wire's resistance sets the slew. Each slow net
 # therefore gets a BUFx6f at both ends of its M7 run, where the router put it.
 
-set ::hop_slew_target   290.0
+set ::hop_slew_target   [expr {[info exists ::env(HOP_SLEW_TARGET)] ? $::env(HOP_SLEW_TARGET) : 290.0}]
 set ::hop_min_m7        60.0
 set ::hop_cell          BUFx6f_ASAP7_75t_L
 set ::hop_strip_y       240.3
