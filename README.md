@@ -9,74 +9,69 @@ scaling, grid-load distribution and a register ring in a strip along its north e
 copies (`u_part0` to `u_part7`) of one hardened partition, `bank_partition`, which holds eight SRAM
 banks, the crossbar and two multiply lanes.
 
-![Routed keokuk_fg without its power layers, run T11](runs/pictures/keokuk_fg_routed_small.png)
+![Routed keokuk_fg without its power layers, run R1](runs/pictures/keokuk_fg_routed_small.png)
 
-**The design is not signed off.** The partition gives SIGNOFF PASS (29 checks, run P05 at commit
-de3f3bc, repeating P04). The top, rebuilt from synthesis in run T11, passes 25 checks of its whole
-sign-off run, which ended SIGNOFF FAIL on hold (`slack`) and on `levels` (the partition's report
-predated the RTL change; P05 renewed it), with `clocks` and `electrical` open. Rerun after P05,
-`levels` passes and hold, slew and port skew stand open under their rows in `signoff/pending`. The project's
-flat-timing and routed-bus checks fail. Each miss is listed under "Closed and open" below with its
-figure, and each stands in `signoff/pending`.
+Release 1.0 is commit eee4feb, built from RTL by `make signoff` in a clean clone (run R1,
+`runs/r1_release_1_0.rst`). **Release 1.0 is not signed off.** The partition gives SIGNOFF PASS
+(29 checks). The top passes 29 checks and fails `electrical` on five pins over the slew limit at SS,
+and the project's flat-timing and routed-bus checks fail. The `make signoff` run restarted the top
+from synthesis after it had written the top's views, because it had rewritten the partition's views
+meanwhile. That second build was stopped, and the top's checks were run by the same commands on the
+first build's results (the record gives the details, and the Makefile is fixed since 901c18c).
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest measured result, with
-the run and commit that gave it. Run records are in `runs/` (`runs/runs.rst` holds the table of
-runs). Figures that rest on the partition abstract or the SRAM's typical-only model are estimates.
+The table below gives each target of the specification against the measured result of run R1
+unless another run is named. Run records are in `runs/` (`runs/runs.rst` holds the table of runs).
+Figures that rest on the partition abstract or the SRAM's typical-only model are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +10.9 ps routed after the ECO (-0.9 ps before it); flat across both levels +7.8 ps | P04 fc8c7b5; T11 98c9bd7 |
-| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top -2.3 ps (SS), -7.6 ps (FF) on 13 paths; flat -30.3 ps (SS), -22.6 ps (FF) on partition outputs to the column stations | P04; T11 |
-| Throughput | 4 cycles an atom or fewer | 4 cycles | bench `workload`, 1f15dad |
-| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | bench `workload`, 1f15dad |
-| Partition cells | about 24,000 (LANES chosen) | 21,267 at first synthesis, LANES = 2 | P01 |
-| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | T11 |
-| Partition utilization | 56% at RTL freeze | 55.2% placed, 56.3% routed | P04, T05 |
-| SLVT share | 25% or less a level | partition 21.2%; top 19.9% | P04; T11 |
-| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | P04; T11 |
-| DRC, LVS | clean | partition 0, LVS clean; top 0 on 343 of 1,711 windows, LVS clean | P04; T11 |
-| Slew | 320 ps data, 60 ps clock pins at TT | top: 49 pins over at SS (worst 406 ps), clock pins pass | T11 |
-| Port skew | 47.2 ps from the mean | 50.3 ps, 73 of 476 port registers over | T11 |
-| Partitions' mean clock arrivals | within 20 ps at SS | 18.1 ps (T09: 105.4 ps) | T11, flat timing |
-| Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | floorplan check, T11 |
-| Coverage | 90% lines and branches | 100% lines, 100% branches | T11 sign-off |
-| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | T11 sign-off; v01 |
-| Scan | chains flushed at both levels | partition 4 chains, top 39 chains (16,170 flops) pass | T11 |
+| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +10.6 ps (-0.9 ps routed before the ECO); flat across both levels -7.6 ps on the reset to `u_part7` | R1, eee4feb |
+| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +6.2 ps (FF); flat -9.3 ps (FF) on `u_part1/psum_data[56]` | R1 |
+| Throughput | 4 cycles an atom or fewer | 4 cycles | R1, bench `workload` |
+| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | R1, bench `workload` |
+| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | R1 |
+| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | R1 |
+| Partition utilization | 56% at RTL freeze | 56.3% routed | R1 |
+| SLVT share | 25% or less a level | partition 21.2%; top 19.3% | R1 |
+| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | R1 |
+| DRC, LVS | clean | both levels 0, LVS clean | R1 |
+| Slew | 320 ps data, 60 ps clock pins at TT | partition 0 pins over; top 5 pins over at SS (worst 426 ps), clock pins 43.0 ps | R1 |
+| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 46.4 ps | R1 |
+| Partitions' mean clock arrivals | within 20 ps at SS | 18.1 ps (570.1 to 588.2 ps) | R1, flat timing |
+| Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | floorplan check, R1 |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches | R1 |
+| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | R1 |
+| Scan | chains flushed at both levels | partition 4 chains, top 39 chains (16,170 flops) pass | R1 |
+| Power, workload at TT | -- | top 300.0 mW, partition 33.8 mW | R1 |
 
 ## Closed and open
 
 Closed: the specification, its reviews and the final-station change with its review, the
 reference model, the RTL of both levels, the bench with its throughput and latency figures, the
 constraints of both modes, the partition from RTL to GDS with SIGNOFF PASS, the top from RTL to GDS
-with a scripted ECO, the register map (`doc/interface.rst`), the integration notes with the port
-budgets of both modes (`doc/integration.rst`), the repeater derivation (`doc/repeaters.rst`), and
-the hand-off views (`make views`).
+with a scripted ECO that meets setup, hold, port skew and clock slew at sign-off, the register map
+(`doc/interface.rst`), the integration notes with the port budgets of both modes
+(`doc/integration.rst`), the repeater derivation (`doc/repeaters.rst`), and the hand-off views
+(`make views`).
 
-Open, each with its figure from run T11:
+Open, each with its figure from run R1 and its row in `signoff/pending`:
 
-- Hold at the top: -7.6 ps at FF on 13 paths from `u_part1/psum_data` to the column 1 station
-  (sign-off), -30.3 ps at SS in flat timing. The top's tree clocks that station 87 ps after its
-  registers' mean.
-- Slew: 49 pins over 320 ps at SS (T09: 68), worst 406 ps, all on hops to or from the south row.
-- Port skew: 73 of 476 port registers over 47.2 ps, worst 50.3 ps, the grid pin registers now
-  standing below their pins near the clock root.
-- Flat timing port budgets at SS in func: broadcast 16.9 ps late, grid load 77.0 ps late (one pin,
-  `u_part4/load_valid`), `rst_n` 104.9 ps late; in shift the `u_part7` scan input 33.2 ps late
-  and the `u_part4` one 10.2 ps early at FF. The partitions' mean clock arrivals lie within
-  18.1 ps of each other at SS (T09: 105.4 ps), 17.6 to 35.7 ps before the top's registers.
-- Routed buses: 1,242 breaches of the plan (T09: 2,810), wires off their corridors in the column
-  channels and east-west wires in the row channel; every station is in its place.
-- Two further ECO passes on T11's routed top were judged by sign-off (runs/t11). The second, with
-  the port-skew and 15 ps hold fixes, met slack and port skew and left 21 clock pins 1.2 ps over
-  their slew limit. The third, with repeaters at both ends of each slow south-row hop, left one
-  data pin over the slew limit (341.6 ps) against 47. Both fixes are in the flow's one ECO pass.
+- Slew at the top: 5 pins over 320 ps at SS (T11: 49), worst 426 ps on `u_part1/bcast_data[40]`
+  behind a BUFx2 that the ECO's repair placed for a 150 um run. The ECO judges slew on its own
+  extraction before it routes again.
+- Flat timing: setup -7.6 ps at SS and `rst_n` 120.3 ps past its budget, both on the wire from
+  the reset register at the strip's west end to `u_part7`; `u_part4/load_valid` 76.2 ps late
+  through a repair buffer in the row channel; hold -9.3 ps at FF on `u_part1/psum_data[56]`;
+  `u_part2/bcast_valid` 0.8 ps inside its early budget; in shift the `u_part7` scan input
+  160.6 ps late. Since a0935c1 the flow holds the reset register at the strip's middle and moves
+  such row-channel detours into the strip, not yet through a full run.
+- Routed buses: 1,569 breaches of the plan, wires off their corridors in the column channels and
+  east-west wires in the row channel; every station is in its place.
 - The register ring's clear can cross a ring reset badly (weakness W1 of `doc/design_review.rst`,
   section 3), which is not fixed. Weakness W2, where the reference model cleared `ERR_TAG`, is fixed
-  at commit 5012daa and covered by the `ring_regs` test.
-- Release 1.0 is the commit named so in the history. Its clean `make signoff` is run R1; until that
-  run has ended, the figures above are those of the runs they name.
+  at commit 5012daa, after the release, and covered by the `ring_regs` test.
 
 ## RTL freeze
 
