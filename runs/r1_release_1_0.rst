@@ -78,6 +78,18 @@ Since the release, the flow holds the reset register at the strip's middle and m
 row-channel detour of ``u_part4/load_valid`` into the strip (a0935c1). Neither has been through a
 full run.
 
+Second slew pass
+================
+
+After the release, ``flow/common/eco.tcl`` ran once more on R1's routed top (variant ``r1slew``,
+8 threads) with ``south_hop_slew.tcl`` alone and a target of 250 ps (``HOP_SLEW_TARGET``). It gave
+130 nets repeaters, sized 27 cells, moved the two row-channel detours into the strip and routed
+clean. ``signoff run --only levels,slack,clocks,electrical -D variant=r1slew`` then gave setup
++11.2 ps at SS, hold +14.5 ps at FF and clocks passing, with 4 pins over the slew limit at SS
+(worst ``place18271/A`` at 342.7 ps) and none at TT or FF. Each pass judges slew on the wires
+before it routes again, so its repairs move the misses rather than end them. This result has no
+whole sign-off run, flat timing or views, and the release stands as recorded above.
+
 What stays open
 ===============
 
