@@ -9,42 +9,43 @@ scaling, grid-load distribution and a register ring in a strip along its north e
 copies (`u_part0` to `u_part7`) of one hardened partition, `bank_partition`, which holds eight SRAM
 banks, the crossbar and two multiply lanes.
 
-![Routed keokuk_fg without its power layers, run R1](runs/pictures/keokuk_fg_routed_small.png)
+![Routed keokuk_fg without its power layers, run R2](runs/pictures/keokuk_fg_routed_small.png)
 
 Release 1.0 is commit eee4feb, built from RTL by `make signoff` in a clean clone (run R1,
-`runs/r1_release_1_0.rst`). **Release 1.0 is not signed off.** The partition gives SIGNOFF PASS
-(29 checks). The top passes 29 checks and fails `electrical` on five pins over the slew limit at SS,
-and the project's flat-timing and routed-bus checks fail. The `make signoff` run restarted the top
-from synthesis after it had written the top's views, because it had rewritten the partition's views
-meanwhile. That second build was stopped, and the top's checks were run by the same commands on the
-first build's results (the record gives the details, and the Makefile is fixed since 901c18c).
+`runs/r1_release_1_0.rst`). **The design is not signed off.** The latest full run is R2
+(`runs/r2_full_rebuild.rst`), a clean `make signoff` of commit f47b88e. In it the partition gives
+SIGNOFF PASS (29 checks). The top passes 29 checks and ends SIGNOFF OPEN: `electrical` is open on
+one pin over the slew limit at SS (330.5 ps against 320 ps), and the project's flat-timing and
+routed-bus checks fail. Release 1.0 itself missed slew on five pins; its `make signoff` run also
+restarted the top from synthesis partway, which the Makefile no longer does since 901c18c (the R1
+record gives the details).
 
 ## Targets and results
 
-The table below gives each target of the specification against the measured result of run R1
-unless another run is named. Run records are in `runs/` (`runs/runs.rst` holds the table of runs).
+The table below gives each target of the specification against the measured result of run R2
+(commit f47b88e) unless another run is named. Run records are in `runs/` (`runs/runs.rst` holds the table of runs).
 Figures that rest on the partition abstract or the SRAM's typical-only model are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +10.6 ps (-0.9 ps routed before the ECO); flat across both levels -7.6 ps on the reset to `u_part7` | R1, eee4feb |
-| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +6.2 ps (FF); flat -9.3 ps (FF) on `u_part1/psum_data[56]` | R1 |
-| Throughput | 4 cycles an atom or fewer | 4 cycles | R1, bench `workload` |
-| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | R1, bench `workload` |
-| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | R1 |
-| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | R1 |
-| Partition utilization | 56% at RTL freeze | 56.3% routed | R1 |
-| SLVT share | 25% or less a level | partition 21.2%; top 19.3% | R1 |
-| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | R1 |
-| DRC, LVS | clean | both levels 0, LVS clean | R1 |
-| Slew | 320 ps data, 60 ps clock pins at TT | partition 0 pins over; top 5 pins over at SS (worst 426 ps), clock pins 43.0 ps | R1 |
-| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 46.4 ps | R1 |
-| Partitions' mean clock arrivals | within 20 ps at SS | 18.1 ps (570.1 to 588.2 ps) | R1, flat timing |
-| Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | floorplan check, R1 |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches | R1 |
-| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | R1 |
-| Scan | chains flushed at both levels | partition 4 chains, top 39 chains (16,170 flops) pass | R1 |
-| Power, workload at TT | -- | top 300.0 mW, partition 33.8 mW | R1 |
+| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +11.5 ps (+5.2 ps routed before the ECO); flat across both levels -9.5 ps on the `force_data[54]` port | R2, f47b88e |
+| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +10.7 ps (FF); flat -5.0 ps (SS), -4.7 ps (FF) on `u_part1/psum_data[50]` | R2 |
+| Throughput | 4 cycles an atom or fewer | 4 cycles | R2, bench `workload` |
+| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | R2, bench `workload` |
+| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | R2 |
+| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | R2 |
+| Partition utilization | 56% at RTL freeze | 56.3% routed | R2 |
+| SLVT share | 25% or less a level | partition 21.2%; top 19.4% | R2 |
+| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | R2 |
+| DRC, LVS | clean | both levels 0, LVS clean | R2 |
+| Slew | 320 ps data, 60 ps clock pins at TT | partition 0 pins over; top 1 pin over at SS (330.5 ps), clock pins 42.6 ps | R2 |
+| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 37.7 ps | R2 |
+| Partitions' mean clock arrivals | within 20 ps at SS | 19.0 ps (550.8 to 569.8 ps) | R2, flat timing |
+| Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | floorplan check, R2 |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches | R2 |
+| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | R2 |
+| Scan | chains flushed at both levels | partition 4 chains, top 39 chains (16,170 flops) pass | R2 |
+| Power, workload at TT | -- | top 299.9 mW, partition 33.8 mW | R2 |
 
 ## Closed and open
 
@@ -56,19 +57,20 @@ with a scripted ECO that meets setup, hold, port skew and clock slew at sign-off
 (`doc/integration.rst`), the repeater derivation (`doc/repeaters.rst`), and the hand-off views
 (`make views`).
 
-Open, each with its figure from run R1 and its row in `signoff/pending`:
+Open, each with its figure from run R2 and its row in `signoff/pending`:
 
-- Slew at the top: 5 pins over 320 ps at SS (T11: 49), worst 426 ps on `u_part1/bcast_data[40]`
-  behind a BUFx2 that the ECO's repair placed for a 150 um run. The ECO judges slew on its own
-  extraction before it routes again.
-- Flat timing: setup -7.6 ps at SS and `rst_n` 120.3 ps past its budget, both on the wire from
-  the reset register at the strip's west end to `u_part7`; `u_part4/load_valid` 76.2 ps late
-  through a repair buffer in the row channel; hold -9.3 ps at FF on `u_part1/psum_data[56]`;
-  `u_part2/bcast_valid` 0.8 ps inside its early budget; in shift the `u_part7` scan input
-  160.6 ps late. Since a0935c1 the flow holds the reset register at the strip's middle and moves
-  such row-channel detours into the strip, not yet through a full run.
-- Routed buses: 1,569 breaches of the plan, wires off their corridors in the column channels and
-  east-west wires in the row channel; every station is in its place.
+- Slew at the top: 1 pin over 320 ps at SS (R1: 5), `u_part5/bcast_data[155]` at 330.5 ps,
+  driven by a repair buffer in the strip over about 250 um to the south row with no repeater
+  between. The ECO judges slew on its own extraction, which put this net under its target.
+- Flat timing: setup -9.5 ps at SS from `u_charge_scale/force_data[54]` through two placement
+  buffers to its port; hold -5.0 ps at SS and -4.7 ps at FF on `u_part1/psum_data[50]`, where the
+  fast partition view gives the output about 13 ps more than flat timing does;
+  `u_part4/load_data[253]` 18.3 ps past its budget; in shift the `u_part7` scan input 148.2 ps
+  past 2,500 ps. The reset, `load_valid` and the `bcast_valid` early budget, missed in R1, are met
+  since the reset register stands at the strip's middle (a0935c1).
+- Routed buses: 1,510 breaches of the plan; every station is in its place. In R1 nearly all were
+  south-row hops that the global router sent down the column channels and margins instead of on
+  M7 over the north partition, whose M7 tracks were about a quarter used.
 - The register ring's clear can cross a ring reset badly (weakness W1 of `doc/design_review.rst`,
   section 3), which is not fixed. Weakness W2, where the reference model cleared `ERR_TAG`, is fixed
   at commit 5012daa, after the release, and covered by the `ring_regs` test.
