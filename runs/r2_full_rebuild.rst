@@ -136,3 +136,16 @@ What stays open
 
 R2 is not signed off: the top has one slew pin over, and flat timing and the routed-bus check fail.
 Each stands in ``signoff/pending``. The top's picture is ``runs/pictures/keokuk_fg_routed_r2.png``.
+
+Second slew pass
+================
+
+After R2, ``flow/common/eco.tcl`` ran once more on R2's finished top (variant ``r2slew``, 8 threads)
+with ``south_hop_slew.tcl`` alone ahead of repair and a target of 310 ps. It gave the one slow hop
+(net28348, 330.5 ps) a repeater at the middle of its M3 run (149.3, 179.4 um), added 54 cells in
+all and routed clean in 37.2 min. ``signoff run --only levels,slack,clocks,electrical -D
+variant=r2slew`` then gave setup +11.2 ps at SS, hold +13.7 ps at FF, clocks passing and no slew
+pin over at any corner; ``electrical`` failed only because the pending row for it had nothing left
+under it. The Makefile now runs this pass as the stage ``eco_slew``, whose result is the variant that
+the views and ``signoff`` read. Neither the stage from ``make`` nor a whole ``signoff run``, flat
+timing or views have been run on it yet.

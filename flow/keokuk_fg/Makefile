@@ -68,20 +68,52 @@ $(ECO_FINAL): $(ECO_INPUTS)
 	  RUN_LOG_NAME_STEM=5_5_vt_hold
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
+# A second pass on the finished ECO result, with the hop script alone ahead
+# of repair and a target of 310 ps, gives a repeater to each hop that the
+# first pass's extraction put under its 290 ps target and sign-off over the
+# 320 ps limit (run R2: u_part5/bcast_data[155], 330.5 ps). Its result, in
+# the variant eco_slew, is the top that is signed off. It runs at 8 threads,
+# as when it was first run on R2's top.
+SLEW_VARIANT ?= eco_slew
+SLEW_RESULTS  = $(WORK_HOME)/results/asap7/keokuk_fg/$(SLEW_VARIANT)
+SLEW_FINAL    = $(SLEW_RESULTS)/6_final.odb
+
+.PHONY: eco_slew
+eco_slew: eco
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SLEW_FINAL)
+
+$(SLEW_FINAL): $(ECO_FINAL)
+	mkdir -p $(SLEW_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(SLEW_RESULTS)/5_route.odb
+	cp $(ECO_RESULTS)/5_route.sdc $(SLEW_RESULTS)/5_route.sdc
+	cp $(ECO_RESULTS)/scan_chains.txt $(SLEW_RESULTS)/scan_chains.txt
+	$(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) run ECO_PRE_REPAIR_TCL=$(PROJECT_ROOT)/flow/keokuk_fg/south_hop_slew.tcl \
+	  NUM_CORES=8 HOP_SLEW_TARGET=310 ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(SLEW_RESULTS)/5_4_eco.odb $(SLEW_RESULTS)/5_route.odb
+	cp $(SLEW_RESULTS)/5_4_eco.sdc $(SLEW_RESULTS)/5_route.sdc
+	GRID_VIAS_DB=$(SLEW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
+	  $(PROJECT_ROOT)/flow/keokuk_fg/grid_vias.tcl
+	PORT_NETS_DB=$(SLEW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
+	  $(PROJECT_ROOT)/flow/keokuk_fg/port_nets.tcl
+	$(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/keokuk_fg/vt_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_5_vt_hold
+	$(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) do-finish do-gds
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views are those of the ECO's result, the top that is signed off. One
+# The views are those of the second slew pass, the top that is signed off. One
 # corner a session, each with the partition's view of that corner. The
 # netlist and parasitics here are what flat timing and the bus-plan check read.
 FINAL_DIR      := $(WORK_HOME)/final
-FINAL_RESULTS  := $(ECO_RESULTS)
+FINAL_RESULTS  := $(SLEW_RESULTS)
 PARTITION_LIB   = $(or $(PARTITION_VIEWS),$(PROJECT_ROOT)/build/bank_partition/views)/bank_partition
-VIEW_RUN        = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run VIEWS_DIR=$(FINAL_DIR)
+VIEW_RUN        = $(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) run VIEWS_DIR=$(FINAL_DIR)
 
 .PHONY: views
-views: eco
+views: eco_slew
 	mkdir -p $(FINAL_DIR)
 	$(VIEW_RUN) VIEW_CORNER=SS VIEW_LIBS_SS=$(PARTITION_LIB)_slow.lib \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_SS
