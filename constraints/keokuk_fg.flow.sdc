@@ -36,3 +36,20 @@ unset_input_delay -min -clock clk      [get_ports rst_n]
 unset_input_delay -min -clock ring_clk [get_ports ring_rst_n]
 set_input_delay {*}[at_mean_arrival clk]      -min 0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan chain inputs
+# ----------------------------------------------------------------------------
+
+# In shift mode the chain inputs on clk arrive 2,000 ps after the mean clock
+# and a partition takes its scan_in up to 2,500 ps after its own, so the
+# top's wire from a chain input to a partition has about 500 ps. In
+# functional mode their input delay is 50 ps and that wire never binds: in
+# run R2 it reached u_part7/scan_in[2] 148.2 ps late in shift (flat timing).
+# With 380 ps here, through the partition view's scan_in setup of about
+# -73 ps at SS, the flow holds that wire to about 430 ps.
+set core_chain_in {}
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]] - 1} {incr chain} {
+  lappend core_chain_in [get_ports "scan_in\[$chain\]"]
+}
+set_input_delay {*}[at_mean_arrival clk] -max 380 $core_chain_in

@@ -32,6 +32,17 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The partition's Liberty view gives each output one arc from clk, and
+# write_timing_model takes it from the late path. The early derate on it
+# stands for the early path: in the partition alone, with 40 ps of slew at
+# clk, the earliest arrival at psum_data[50] is 0.849 of the latest at SS and
+# 0.869 at FF (views of run R3). Flat timing reads the partition's own cells,
+# where no such cell is found, and keeps the 5% above.
+set partition_cells [get_lib_cells -quiet */bank_partition]
+if {[llength $partition_cells]} {
+  set_timing_derate -early 0.85 -cell_delay $partition_cells
+}
+
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------

@@ -89,3 +89,23 @@ write_timing_model -library_name ${design}_$role -cell_name $design $views/${des
 if {$corner eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
+
+# ----------------------------------------------------------------------------
+# Clock arrival against the slew at clk
+# ----------------------------------------------------------------------------
+
+# The view's clock-tree arcs on clk are single figures: at SS in run R3 the
+# partition's gave 177.4 ps (the mean of max rise and fall), where its
+# registers' mean arrival was 162.3 ps at 20 ps of slew at clk and 167.7 ps
+# at 40. A level above balances its clock pins on this table instead: the
+# registers' mean arrival, midway between early and late as sign-off counts
+# it, for each slew at clk. It is written after the views, which keep the
+# SDC's own slew.
+set table [open $views/${design}_${role}_clock.txt w]
+puts $table "# Written by flow/common/write_views.tcl: $design, corner $corner, mean clock arrival at the"
+puts $table "# registers of clk (ps, rising edge, midway between early and late) against the slew at clk (ps)"
+foreach slew {0 10 20 30 40 60 80} {
+  set_input_transition $slew [get_ports clk]
+  puts $table [format "%d %.2f" $slew [mean_clock_arrival clk]]
+}
+close $table

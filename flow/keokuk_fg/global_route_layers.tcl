@@ -26,8 +26,8 @@ set_global_routing_layer_adjustment M7 0.0
 # the column channels on M3 and M5 (u_part7/bcast_data[91]: 127 um of M3,
 # 460 ps of slew at SS), where no row can take a repeater; the bus plan has
 # them on M7 over the north row. Each channel between two north-row
-# partitions, from the south row's north edge to the strip, keeps a tenth of
-# its M3 and M5. In run T07 that moved those wires to M7 with no overflow,
+# partitions, from the south row's north edge to the strip, kept a tenth of
+# its M3 and M5 from then on. In run T07 that moved those wires to M7 with no overflow,
 # and setup at global route went from -22.0 to +7.3 ps at SS.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -52,6 +52,14 @@ set channel_high [tcl::mathfunc::max {*}[lmap entry $north_row {lindex $entry 2}
 # run T09, with only the three column channels kept clear, the router took
 # the same wires down the 5 um margins on M3 instead (u_part4/bcast_data[47]
 # and u_part7/load_data[141], 123 um of M3 each, up to 464 ps of slew at SS).
+# Run R2's routed buses still broke the plan 1,510 times, nearly all on
+# hops that took M7 down a channel or margin, where it had its full capacity,
+# in place of M7 over the north partition. On run R3's tree (4_cts.odb),
+# route guides alone gave 615 breaches with M3 and M5 at a tenth, 241 with M7
+# at a tenth too, and 118 with all three closed, with no overflow in any and
+# 3% less wire (1,042,917 against 1,013,266 um). The vertical layers of the
+# channels and margins are therefore closed. The breaches left are in the
+# gcells that straddle a partition edge, which the regions do not cover.
 set die   [$block getDieArea]
 set edges [list [$die xMin]]
 foreach entry $north_row {
@@ -61,8 +69,8 @@ lappend edges [$die xMax]
 foreach {west east} $edges {
   if {$east <= $west} continue
   set region [lmap value [list $west $channel_low $east $channel_high] {expr {$value / double($dbu)}}]
-  foreach layer {M3 M5} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.9
+  foreach layer {M3 M5 M7} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
   }
-  utl::info FLW 1131 "Channel or margin: M3 and M5 at 0.1 over $region"
+  utl::info FLW 1131 "Channel or margin: M3, M5 and M7 closed over $region"
 }

@@ -7,32 +7,67 @@
 # Partition insertion delay
 # ----------------------------------------------------------------------------
 
-# The partition view gives its clock tree as min_ and max_clock_tree_path arcs
-# on clk. The mean of the max arcs' rise and fall lies within 3 ps of the
-# partition's own mean register arrival at SS and FF, so a partition register
-# is taken to see its clk pin plus that figure.
-proc partition_insertion {corner} {
+# The partition hands off, beside each Liberty view, a table of its
+# registers' mean clock arrival against the slew at its clk pin
+# (write_views.tcl). A partition register is taken to see its clk pin plus
+# that table at the pin's slew. Up to run R3 the figure was the mean of the
+# view's max_clock_tree_path rise and fall, 177.4 ps at SS, where the
+# registers' mean lies at 165 ps for the 31 ps of slew that the tree gives
+# the north row, so the partitions came out about 12 ps early at SS.
+proc partition_table {corner} {
   set suffix [dict get {slow _slow.lib fast _fast.lib} $corner]
   set files  [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
   foreach path $files {
     if {![string match *bank_partition$suffix $path]} continue
-    set channel [open $path]
-    set text [read $channel]
-    close $channel
-    set clock_pin [string range $text [string first {pin("clk")} $text] end]
-    set arc [string range $clock_pin [string first max_clock_tree_path $clock_pin] end]
-    if {![regexp {cell_rise[^"]*"([-0-9.]+)".*?cell_fall[^"]*"([-0-9.]+)"} $arc -> rise fall]} {
-      utl::error FLW 964 "no max_clock_tree_path on clk in $path"
+    set table_path [string range $path 0 end-4]_clock.txt
+    if {![file readable $table_path]} {
+      utl::error FLW 964 "no clock arrival table $table_path beside $path"
     }
-    return [expr {($rise + $fall) / 2.0}]
+    set channel [open $table_path]
+    set rows {}
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*(#|$)} $line]} continue
+      if {![regexp {^\s*([0-9.]+)\s+([-0-9.]+)\s*$} $line -> slew arrival]} {
+        utl::error FLW 973 "unparsed line in $table_path: $line"
+      }
+      lappend rows [list $slew $arrival]
+    }
+    close $channel
+    if {[llength $rows] < 2} {
+      utl::error FLW 974 "fewer than two rows in $table_path"
+    }
+    return $rows
   }
   utl::error FLW 965 "no $corner Liberty view of bank_partition"
 }
 
-# ORFS sources this hook inside a procedure, so the figures are global.
-set ::partition_insertion [dict create]
+# Linear between the table's rows, held at its ends
+proc partition_insertion {corner slew} {
+  set rows [dict get $::partition_tables $corner]
+  lassign [lindex $rows 0] low_slew low_arrival
+  if {$slew <= $low_slew} { return $low_arrival }
+  foreach row [lrange $rows 1 end] {
+    lassign $row high_slew high_arrival
+    if {$slew <= $high_slew} {
+      return [expr {$low_arrival + ($high_arrival - $low_arrival) * ($slew - $low_slew) / ($high_slew - $low_slew)}]
+    }
+    set low_slew $high_slew
+    set low_arrival $high_arrival
+  }
+  return $low_arrival
+}
+
+# Rising slew at a pin in ps: the slow corner's is the largest of all, the
+# fast corner's the smallest.
+proc pin_slew {name corner} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  return [expr {[$vertex slew rise [expr {$corner eq "slow" ? "max" : "min"}]] * 1e12}]
+}
+
+# ORFS sources this hook inside a procedure, so the tables are global.
+set ::partition_tables [dict create]
 foreach corner {slow fast} {
-  dict set ::partition_insertion $corner [partition_insertion $corner]
+  dict set ::partition_tables $corner [partition_table $corner]
 }
 
 # ----------------------------------------------------------------------------
@@ -61,7 +96,7 @@ proc partition_offsets {corner} {
   set top_mean [mean_clock_arrival clk $corner]
   set offsets {}
   foreach pin [partition_pins] {
-    dict set offsets $pin [expr {[pin_arrival $pin $corner] + [dict get $::partition_insertion $corner] - $top_mean}]
+    dict set offsets $pin [expr {[pin_arrival $pin $corner] + [partition_insertion $corner [pin_slew $pin $corner]] - $top_mean}]
   }
   return $offsets
 }
@@ -70,8 +105,9 @@ proc report_balance {label} {
   foreach corner {slow fast} {
     set offsets [partition_offsets $corner]
     set values [dict values $offsets]
-    utl::info FLW 966 [format "%s, %s: top registers %.1f ps, partition insertion %.1f ps, partition registers %+.1f to %+.1f ps from the top's" \
-      $label $corner [mean_clock_arrival clk $corner] [dict get $::partition_insertion $corner] \
+    set insertions [lmap pin [partition_pins] {partition_insertion $corner [pin_slew $pin $corner]}]
+    utl::info FLW 966 [format "%s, %s: top registers %.1f ps, partition insertion %.1f to %.1f ps, partition registers %+.1f to %+.1f ps from the top's" \
+      $label $corner [mean_clock_arrival clk $corner] [tcl::mathfunc::min {*}$insertions] [tcl::mathfunc::max {*}$insertions] \
       [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     set each {}
     dict for {pin offset} $offsets {
