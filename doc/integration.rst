@@ -30,8 +30,8 @@ View                  ``bank_partition``                     ``keokuk_fg``
 folder                ``build/bank_partition/views/``        ``build/keokuk_fg/final/``
 make target           ``make views``, which runs             ``make views``, which runs
                       ``make -C flow/bank_partition views``  ``make -C flow/keokuk_fg views``
-last written by       run T06 (a rebuild that repeated       run T11, from the result of its
-                      run P04)                               first ECO pass
+last written by       run R3 (a clean rebuild that           run R3, from the result of its
+                      repeated run P05)                      second ECO pass (``eco_slew``)
 GDS                   ``bank_partition.gds``                 ``keokuk_fg.gds``
 LEF abstract          ``bank_partition.lef``                 ``keokuk_fg.lef``
 Liberty, SS           ``bank_partition_slow.lib``            ``keokuk_fg_slow.lib``
@@ -43,17 +43,37 @@ SPEF, one per corner  ``bank_partition_SS.spef``,            ``keokuk_fg_SS.spef
 SDC, ``func``         ``bank_partition_func.sdc``            ``keokuk_fg_func.sdc``
 SDC, ``shift``        ``bank_partition_shift.sdc``           ``keokuk_fg_shift.sdc``
 scan chains           ``bank_partition_scan_chains.txt``     ``keokuk_fg_scan_chains.txt``
+clock arrival table   ``bank_partition_slow_clock.txt``,     ``keokuk_fg_slow_clock.txt``,
+                      ``_typical_clock.txt`` and             ``_typical_clock.txt`` and
+                      ``_fast_clock.txt``                    ``_fast_clock.txt``
 ====================  =====================================  ===================================
 
 The partition has one abstract, and it serves all eight positions. Every copy stands in R0 with its
 pins at the same place, and no bus needs a feedthrough. The top's views are written from the
-database that its ECO repaired (variant ``eco``), with the partition's view of the same corner
+database that its second ECO pass repaired (variant ``eco_slew``), with the partition's view of the same corner
 loaded.
 
 Each Liberty view is written in a session with one corner loaded, so that the fast view carries fast
 clock-to-output figures. It is written from the flow's constraints without their
 ``set_driving_cell``, which the top would otherwise count twice, and with ``scan_en`` left free so
-that the view keeps the shift arcs. ASAP7 has one set of extraction rules, so the three SPEF files
+that the view keeps the shift arcs.
+
+The Liberty view gives ``clk`` one ``min_clock_tree_path`` and one ``max_clock_tree_path`` figure,
+and each output one arc from ``clk``, which ``write_timing_model`` takes from the late path. Two
+further figures are handed over for that reason:
+
+- The clock arrival table beside each view gives the mean clock arrival at the level's registers,
+  midway between early and late as sign-off counts it, for slews of 0 to 80 ps at ``clk``. The top
+  balances its partition clock pins on it at each pin's slew. In run R3, balanced on the mean of the
+  ``max_clock_tree_path`` rise and fall (177.4 ps at SS), the partitions' registers came out 13.6
+  to 16.7 ps earlier in flat timing of the routed top than that balance assumed, and the table
+  (163.6 to 165.4 ps at the slews there) accounts for all but about 3 ps of it.
+- The early path to an output is shorter than the arc: in the partition alone, with 40 ps of slew
+  at ``clk``, the earliest arrival at ``psum_data[50]`` is 0.849 of the latest at SS and 0.869 at
+  FF (views of run R3). The top's constraints therefore derate the partition's view by 0.85 for
+  early delays, and hold through the view needs the same derate wherever it is timed.
+
+ASAP7 has one set of extraction rules, so the three SPEF files
 of a level hold the same parasitics. The SDC of each mode is read from ``constraints/`` on the final
 database with typical parasitics and written out as plain SDC, with every port delay resolved, so
 that it can be read without the project's own Tcl procedures. Run T11 is the first recorded run to
@@ -85,32 +105,39 @@ Clock           Pin                                   ``func``    ``shift``
 allows 30 ps of uncertainty for setup and 10 ps for hold, which must cover the jitter and skew of
 the chip's clocks at these pins. On-chip variation is 5% on cells and nets.
 
-The insertion delays below are those of run T11, the latest run that wrote hand-off views, from
-its first ECO pass. Liberty figures are those of the rising edge, on which every register is
-clocked. The partition rows give the delay from the partition's ``clk`` pin to its own registers,
-from its views of run T06, which run T11 has not rewritten.
+The insertion delays below are those of run R3, a clean rebuild whose top views come from its second
+ECO pass. Liberty figures are those of the rising edge, on which every register is clocked. The
+partition rows give the delay from the partition's ``clk`` pin to its own registers; the clock
+arrival table rows come from run R4's partition views, written from the same partition database.
 
 ==========================================  ===============  =======  ===============  ===========================
 Figure (ps)                                 SS               TT       FF               Source
 ==========================================  ===============  =======  ===============  ===========================
-``clk``, ``max_clock_tree_path``            641.0            490.2    401.0            top Liberty, run T11,
+``clk``, ``max_clock_tree_path``            599.4            462.8    382.1            top Liberty, run R3,
                                                                                        estimate
-``clk``, ``min_clock_tree_path``            373.8            288.8    313.0            top Liberty, run T11,
+``clk``, ``min_clock_tree_path``            356.5            276.9    230.5            top Liberty, run R3,
                                                                                        estimate
-``ring_clk``, ``max_clock_tree_path``       58.4             44.4     36.4             top Liberty, run T11
-``ring_clk``, ``min_clock_tree_path``       53.1             39.9     32.4             top Liberty, run T11
-``clk``, mean at the top's registers        605.1            not run  363.7            flat timing, run T11
-``clk``, mean at partition registers        569.4 to 587.5   not run  352.7 to 380.0   flat timing, run T11
-partition, ``max_clock_tree_path``          168.9            129.0    106.5            partition Liberty, run T06
-partition, ``min_clock_tree_path``          131.9            96.1     75.8             partition Liberty, run T06
+``ring_clk``, ``max_clock_tree_path``       58.6             44.1     35.8             top Liberty, run R3
+``ring_clk``, ``min_clock_tree_path``       53.2             40.0     32.4             top Liberty, run R3
+``clk``, mean at the top's registers        588.0            not run  353.8            flat timing, run R3
+``clk``, mean at partition registers        550.9 to 569.9   not run  343.0 to 364.2   flat timing, run R3
+partition, ``max_clock_tree_path``          168.9            129.0    106.5            partition Liberty, run R3
+partition, ``min_clock_tree_path``          131.9            96.1     75.8             partition Liberty, run R3
+partition, registers' mean, 0 ps at clk     156.2            118.7    97.3             clock arrival table, R4
+partition, registers' mean, 40 ps at clk    167.7            127.9    104.5            clock arrival table, R4
 ==========================================  ===============  =======  ===============  ===========================
 
 The top's tree is rooted in the middle of the strip and balances the eight partition clock pins
-against the partition's insertion delay. In run T11 the trunk to the partitions is repeated, and
-the ECO balanced the partition clock pins again on the extracted wires. In flat timing the
-partitions' mean arrivals lie within 18.1 ps of each other at SS, from ``u_part1`` (earliest) to
-``u_part2`` (latest), and within 27.3 ps at FF. At SS they stand 17.6 to 35.7 ps before the top's
-registers, and the late port budget misses of section 8 follow from that offset.
+against the partition's insertion delay. The trunk to the partitions is repeated, and the ECO
+balances the partition clock pins again on the extracted wires. In run R3 that balance took the
+partition's insertion as the mean of its ``max_clock_tree_path`` rise and fall (177.4 ps at SS),
+about 12 ps more than its registers' mean at the slew that the tree gives: in flat timing the
+partitions' mean arrivals lie within 19.0 ps of each other at SS, from ``u_part4`` (earliest) to
+``u_part3`` (latest), and within 21.2 ps at FF, and at SS they stand 18.1 to 37.1 ps before the
+top's registers. The late port budget misses of section 8 follow from that offset. From commit
+c6e4020 the balance reads the clock arrival table at each pin's slew; in run R4's first ECO pass
+the routed branch came out up to 110 ps late, and the partitions ended 35.4 ps apart at SS (607.7
+to 643.1 ps, top 646.2 ps).
 
 3.2 Resets
 ----------
@@ -244,21 +271,21 @@ x = 68.27 um.
 
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | Ports            | Driver or load    | Pins (north     | Mode      | Delay | Hold | Met in flat timing,   |
-|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run T11 (margin,      |
+|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run R3 (margin,       |
 |                  |                   | in um)          |           |       |      | late / early, ps)     |
 +==================+===================+=================+===========+=======+======+=======================+
-| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | no, -16.9 / -0.0      |
+| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | yes, +18.8 / +3.5     |
 | ``bcast_valid``, |                   |                 +-----------+-------+------+-----------------------+
-| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | no, +1,854.1 / -0.0   |
+| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,889.8 / +3.5  |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | no, -77.0 / +13.4     |
+| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | no, -18.2 / +13.3     |
 | ``load_valid``,  |                   | and 68.65 to    +-----------+-------+------+-----------------------+
-| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | yes, +1,794.0 / +13.4 |
+| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | yes, +1,852.8 / +13.3 |
 | ``load_data``    |                   |                 |           |       |      |                       |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | no, -104.9 / +46.8    |
+| ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | yes, +108.0 / +32.6   |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,766.1 / +46.8 |
+|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,979.0 / +32.6 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | ``part_id``      | BUFx4_ASAP7_75t_R | 18.59 to 19.40  | ``func``  | 629   | 20   | constant, tied at     |
 |                  |                   |                 |           |       |      | the top               |
@@ -273,20 +300,20 @@ x = 68.27 um.
 | ``scan_in``      | BUFx4_ASAP7_75t_R | 16.91 to 17.34  | ``func``  | 629   | 20   | not judged in         |
 |                  |                   |                 |           |       |      | ``func``              |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 20   | no, -33.2 / -10.2     |
+|                  |                   |                 | ``shift`` | 2,500 | 20   | no, -148.7 / +15.2    |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +89.1 / +10.5    |
+| Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +86.7 / +11.6    |
 | ``psum_valid``,  |                   |                 +-----------+-------+------+-----------------------+
-| ``psum_data``    |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,275.1 / +10.5 |
+| ``psum_data``    |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,272.7 / +11.6 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | ``scan_out``     | 10 fF             | 17.48 to 17.92  | ``func``  | 629   | 0    | not judged in         |
 |                  |                   |                 |           |       |      | ``func``              |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,238.4 / +21.1 |
+|                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,247.8 / +22.2 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 
-The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run T11 after
-its first ECO pass, with the current script, at SS and FF in both modes. Each partition copy carries
+The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run R3 after
+its second ECO pass, at SS and FF in both modes. Each partition copy carries
 the partition's extracted parasitics. In every row the worst late margin lies at SS and the worst
 early margin at FF, and those are the figures given. The column is replaced with the figures of each
 later top run.
@@ -301,16 +328,18 @@ gives the scan ports no budget in ``func``, and flat timing does not judge them 
 partition's constraints still hold them to the functional budget. The row bits ``load_addr[4]``,
 ``[8]`` and ``[9]`` are read by no cell of the partition, because the top decodes them.
 
-In run T11 the late misses lie at ``u_part7`` (broadcast, ``rst_n`` and the ``shift`` scan input)
-and at one pin of ``u_part4``, ``load_valid``. They follow from the partitions' registers being
-clocked 17.6 to 35.7 ps before the top's at SS (section 3.1). ``rst_n`` reaches all eight partitions
-from one register. The early misses lie at FF, where ``u_part2/bcast_valid`` misses its 20 ps budget
-by less than 0.1 ps and the scan input of ``u_part4`` arrives 10.2 ps too early. The worst setup of
-the whole flat design is +7.8 ps at SS in ``func``. The worst hold is -30.3 ps at SS and -22.6 ps at
-FF, on the partial-force bus from ``u_part1/psum_data`` to the column 1 station, whose leaf the
-top's tree clocks 87 ps after its registers' mean. The partition's output budget is met on those
-paths. The worst slack of each bus through the partition ports is given in the Keokuk-FG
-Specification, section 7.
+In run R3 the one functional late miss lies at ``u_part4/load_data[1]`` (18.2 ps), and the shift
+scan input of ``u_part7`` is 148.7 ps late, on a wire across the die that the functional
+constraints never bound. The late margins follow from the partitions' registers being clocked 18.1
+to 37.1 ps before the top's at SS (section 3.1). ``rst_n`` reaches all eight partitions from one
+register. The worst setup of the whole flat design is -9.5 ps at SS in ``func``, on the
+``force_data[54]`` port of the top, and the worst hold -5.0 ps at SS and -1.4 ps at FF, on the
+partial-force bus, where the partition's view gives its outputs one late clock-to-output arc. The
+partition's output budget is met on those paths. The worst slack of each bus through the partition
+ports is given in the Keokuk-FG Specification, section 7. Run R4 (commit c6e4020) gives the chain
+inputs their shift budget in the flow and derates the view for early delays; its first ECO pass
+meets flat setup, hold and the shift budget, and misses the grid-load and broadcast late budgets at
+``u_part4`` by 90.4 and 25.9 ps.
 
 The partition's constraints, ``constraints/bank_partition.func.sdc`` and
 ``constraints/bank_partition.shift.sdc``, are the machine-readable form of these budgets. They are
@@ -398,37 +427,27 @@ die (section 9).
 11 Open items
 =============
 
-The design is not signed off. The partition's whole sign-off run gives SIGNOFF PASS with 29 checks
-(run P05, on views identical to those of run P04). The top's whole sign-off run on the first ECO
-pass of run T11 ends SIGNOFF FAIL, with 25 checks passed, ``slack`` and ``levels`` failed and
-``clocks`` and ``electrical`` open. ``levels`` failed because the partition's sign-off report
-predated a change of the RTL, and run P05 has since signed the partition off again. Every open item
-stands in ``signoff/pending`` and is listed below with its latest figure.
+The design is not signed off. In run R3, a clean rebuild of commit 5fa6356, the partition's whole
+sign-off run gives SIGNOFF PASS with 29 checks. The top's passed 29 checks, slew, setup, hold, port
+skew and clock slew among them, and failed ``record`` on a hold figure that ``runs/signoff.csv``
+held from run T11. With the record renewed, a second whole run of the top on the same layout
+gives SIGNOFF PASS with 30 checks (``runs/r3_full_rebuild.rst``). The project's own flat
+timing and routed-bus checks fail. Each open item stands in ``signoff/pending`` and is listed below
+with its latest figure.
 
 =====================  ==========================================================  ======
 Item                   Figure                                                      Run
 =====================  ==========================================================  ======
-hold at the top        -2.3 ps at SS and -7.6 ps at FF on 13 paths from            T11
-                       ``u_part1/psum_data`` to the column 1 station, whose
-                       leaves the top's tree clocks up to 87 ps after the
-                       registers' mean
-slew at the top        49 pins over the 320 ps limit at SS (32 at TT, 22 at FF),   T11
-                       worst ``u_part7/bcast_data[39]`` at 406 ps, all on hops
-                       to or from the south row
-port skew at the top   73 of 476 port registers over the 47.2 ps allowed, worst    T11
-                       ``u_load_dist/pin_data[206]`` at 50.3 ps, the grid pin
-                       registers standing below their pins near the clock root
-flat timing            worst hold -30.3 ps at SS and -22.6 ps at FF, and the       T11
-                       broadcast, grid-load, ``rst_n`` and ``shift``
-                       ``scan_in`` budgets missed as section 8 gives
-bus plan               1,242 breaches of the routed-bus check with every station   T11
-                       in its place, 916 of them on the broadcast (442 wires off
-                       their corridors on M3 and M5 down the column channels,
-                       326 east-west wires in the row channel outside the column
-                       spans, 148 just below the strip's edge), 319 on the
-                       partial-force return and 7 on the grid load
+flat timing            setup -9.5 ps at SS on the ``force_data[54]`` port;         R3
+                       partial-force hold -5.0 ps at SS and -1.4 ps at FF;
+                       ``u_part4/load_data[1]`` 18.2 ps past its late budget;
+                       ``u_part7`` scan input 148.7 ps past the shift budget
+flat timing, after     setup, hold and shift pass; grid-load and broadcast late    R4, first
+commit c6e4020         budgets missed by 90.4 and 25.9 ps at ``u_part4``, whose    ECO pass
+                       registers are clocked 38.5 ps before the top's
+bus plan               1,674 breaches of the routed-bus check with every station   R3
+                       in its place, nearly all on south-row hops down the column
+                       channels and margins
+bus plan, after        1,011 breaches, in the gcells that straddle a partition's   R4, first
+commit c6e4020         edge                                                        ECO pass
 =====================  ==========================================================  ======
-
-Wire density, open after run T09, passes in run T11 with a peak of 1.24 (99th percentile 0.90). A
-second ECO pass of run T11 added the port skew and hold fixes that are now part of the flow's one
-ECO pass. It stopped at a pin that the router could not reach and has no sign-off run yet.

@@ -27,12 +27,15 @@ P05   bank_partition  de3f3bc    sign-off (rebuilt)   +7.8       0          +12.
 T11   keokuk_fg       98c9bd7    GDS, ECO, sign-off   +10.9      0          -7.6       0         0     --
 R1    both            eee4feb    release, sign-off    +10.6      0          +6.2       0         0     5,842
 R2    both            f47b88e    rebuild, sign-off    +11.5      0          +10.7      0         0     5,843
+R3    both            5fa6356    rebuild, sign-off    +11.2      0          +13.7      0         0     5,847
+R4    keokuk_fg       c6e4020    first ECO pass       +11.3      0          +4.0       0         --    --
 ====  ==============  =========  ===================  =========  =========  =========  ========  ====  ==========
 
 Records: v01_mutant_survivors.rst, p01_partition_first_synthesis.rst, p02_partition_booth.rst, p03_partition_booth_slvt.rst,
 p04_partition_routed_signoff.rst, t01_top_first_placement.rst, t02_top_cts_global_route.rst, t03_top_routed.rst, t04_bus_plan_stations.rst,
 t05_top_rebuilt.rst, t06_top_flow_fixes_eco.rst, t07_column_channel_layers.rst, t08_middle_station_anchor.rst,
 t09_top_stations_held.rst, t10_margin_layers.rst, t11_final_station_balanced_branch.rst,
-c01_flow_checks_supply.rst, r1_release_1_0.rst, r2_full_rebuild.rst. Run P05 is recorded in the T11 record, and the
-second and third ECO passes on T11 there too. R1 and R2 figures are those of the top; the partition
-repeated P05 in both. Two trials of the ECO on R1's routed top are recorded with R2.
+c01_flow_checks_supply.rst, r1_release_1_0.rst, r2_full_rebuild.rst, r3_full_rebuild.rst,
+r4_top_derate_channels.rst. Run P05 is recorded in the T11 record, and the
+second and third ECO passes on T11 there too. R1 to R4 figures are those of the top; the partition
+repeated P05 in R1 to R3, and R4 took R3's partition. Two trials of the ECO on R1's routed top are recorded with R2.

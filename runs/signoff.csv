@@ -26,11 +26,11 @@ keokuk_fg,core_area_um2,165890
 keokuk_fg,die_area_um2,167765
 keokuk_fg,excepted_endpoints,292
 keokuk_fg,exceptions,14
-keokuk_fg,hold_slack_ns,-0.007606
+keokuk_fg,hold_slack_ns,0.013687
 keokuk_fg,max_delays_ns,0.943
 keokuk_fg,period_ns,0.943
 keokuk_fg,power_mw,299.917
-keokuk_fg,setup_slack_ns,0.010855
+keokuk_fg,setup_slack_ns,0.011235
 keokuk_fg,synth_cells,31220
 keokuk_fg,timed_endpoints,22017
 keokuk_fg,wire_length_um,949558
