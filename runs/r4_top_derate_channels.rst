@@ -121,3 +121,21 @@ Findings
   at the pins and the root leave the partitions 35 ps apart in flat timing. A branch balanced on the
   parasitics that sign-off sees, and kept through routing, is still to be built.
 - 13 slew pins at SS after the first pass, against R3's 1; the second pass had not ended.
+
+After the second ECO pass
+=========================
+
+R4's whole top sign-off ended at 08:43, after this record was first written, on the second pass
+(variant ``eco_slew``)::
+
+    FAIL  electrical   7 of 13 items passed, 114 s
+            fail slew/func/SS: 5 pins over; worst place17511/A 0.3795 ns (at most 0.32), u_part1/load_data[227] 0.3436 ns (at most 0.32)
+    FAIL  record       19 of 20 items passed, 0 s
+            fail hold_slack_ns: 0.015026, recorded as -0.007606 (within 0.0189)
+    SIGNOFF FAIL keokuk_fg (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` failed on the same stale figure as in R3, since R4's clone held the old
+``runs/signoff.csv``; hold is +15.0 ps. Five slew pins remain at SS, the worst a placement buffer's
+input (``place17511/A``, 379.5 ps). Flat timing on the final views fails only ``func`` at SS, on the
+broadcast and grid-load late budgets at ``u_part4`` (-24.8 and -89.1 ps); the routed-bus check
+finds 1,015 breaches. R4's scan shift and the remaining own checks were still running.
