@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 
 PARTITION_RESULTS = build/bank_partition/results/asap7/bank_partition/base
 TOP_RESULTS       = build/keokuk_fg/results/asap7/keokuk_fg/base
-TOP_ECO_RESULTS   = build/keokuk_fg/results/asap7/keokuk_fg/eco_slew
+TOP_ECO_RESULTS   = build/keokuk_fg/results/asap7/keokuk_fg/eco_flavour
 EARLY_VIEWS       = $(ROOT)/build/bank_partition/early_views
 
 .PHONY: check cases fourstate function partition_place top_synth top_place \

@@ -50,8 +50,8 @@ clock arrival table   ``bank_partition_slow_clock.txt``,     ``keokuk_fg_slow_cl
 
 The partition has one abstract, and it serves all eight positions. Every copy stands in R0 with its
 pins at the same place, and no bus needs a feedthrough. The top's views are written from the
-database that its second ECO pass repaired (variant ``eco_slew``), with the partition's view of the same corner
-loaded.
+database of its last ECO stage, the SLVT swaps after the slew passes (variant ``eco_flavour``), with
+the partition's view of the same corner loaded.
 
 Each Liberty view is written in a session with one corner loaded, so that the fast view carries fast
 clock-to-output figures. It is written from the flow's constraints without their

@@ -68,49 +68,84 @@ $(ECO_FINAL): $(ECO_INPUTS)
 	  RUN_LOG_NAME_STEM=5_5_vt_hold
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
-# A second pass on the finished ECO result, with the hop script alone ahead
-# of repair and a target of 310 ps, gives a repeater to each hop that the
-# first pass's extraction put under its 290 ps target and sign-off over the
-# 320 ps limit (run R2: u_part5/bcast_data[155], 330.5 ps). Its result, in
-# the variant eco_slew, is the top that is signed off. It runs at 8 threads,
-# as when it was first run on R2's top.
-SLEW_VARIANT ?= eco_slew
-SLEW_RESULTS  = $(WORK_HOME)/results/asap7/keokuk_fg/$(SLEW_VARIANT)
-SLEW_FINAL    = $(SLEW_RESULTS)/6_final.odb
+# A slew pass on a finished result, with the hop script alone ahead of
+# repair and a target of 310 ps, gives a repeater to each hop that the
+# previous pass's extraction put under its target and sign-off over the
+# 320 ps limit (run R2: u_part5/bcast_data[155], 330.5 ps). It runs at 8
+# threads, as when it was first run on R2's top. Arguments: the results
+# folder of the input, and the variant of the pass.
+RESULTS_ROOT = $(WORK_HOME)/results/asap7/keokuk_fg
+
+define slew_pass
+	mkdir -p $(RESULTS_ROOT)/$(2)
+	cp $(1)/6_final.odb $(RESULTS_ROOT)/$(2)/5_route.odb
+	cp $(1)/5_route.sdc $(RESULTS_ROOT)/$(2)/5_route.sdc
+	cp $(1)/scan_chains.txt $(RESULTS_ROOT)/$(2)/scan_chains.txt
+	$(ORFS) FLOW_VARIANT=$(2) run ECO_PRE_REPAIR_TCL=$(PROJECT_ROOT)/flow/keokuk_fg/south_hop_slew.tcl \
+	  NUM_CORES=8 HOP_SLEW_TARGET=310 ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(RESULTS_ROOT)/$(2)/5_4_eco.odb $(RESULTS_ROOT)/$(2)/5_route.odb
+	cp $(RESULTS_ROOT)/$(2)/5_4_eco.sdc $(RESULTS_ROOT)/$(2)/5_route.sdc
+	GRID_VIAS_DB=$(RESULTS_ROOT)/$(2)/5_route.odb openroad -exit -no_splash -threads 1 \
+	  $(PROJECT_ROOT)/flow/keokuk_fg/grid_vias.tcl
+	PORT_NETS_DB=$(RESULTS_ROOT)/$(2)/5_route.odb openroad -exit -no_splash -threads 1 \
+	  $(PROJECT_ROOT)/flow/keokuk_fg/port_nets.tcl
+	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/keokuk_fg/vt_hold.tcl \
+	  RUN_LOG_NAME_STEM=5_5_vt_hold
+	$(ORFS) FLOW_VARIANT=$(2) do-finish do-gds
+endef
+
+# The second pass runs on the finished ECO result (variant eco_slew). In run
+# R5 it left 2 pins over the limit (wire20918/A 346.6 ps); the third pass
+# (variant eco_slew3) left 1 pin at 320.4 ps.
+SLEW_VARIANT  ?= eco_slew
+SLEW_RESULTS   = $(RESULTS_ROOT)/$(SLEW_VARIANT)
+SLEW_FINAL     = $(SLEW_RESULTS)/6_final.odb
+SLEW3_VARIANT ?= eco_slew3
+SLEW3_RESULTS  = $(RESULTS_ROOT)/$(SLEW3_VARIANT)
+SLEW3_FINAL    = $(SLEW3_RESULTS)/6_final.odb
 
 .PHONY: eco_slew
 eco_slew: eco
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(SLEW_FINAL)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(FLAVOUR_FINAL)
 
 $(SLEW_FINAL): $(ECO_FINAL)
-	mkdir -p $(SLEW_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(SLEW_RESULTS)/5_route.odb
-	cp $(ECO_RESULTS)/5_route.sdc $(SLEW_RESULTS)/5_route.sdc
-	cp $(ECO_RESULTS)/scan_chains.txt $(SLEW_RESULTS)/scan_chains.txt
-	$(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) run ECO_PRE_REPAIR_TCL=$(PROJECT_ROOT)/flow/keokuk_fg/south_hop_slew.tcl \
-	  NUM_CORES=8 HOP_SLEW_TARGET=310 ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb \
-	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	cp $(SLEW_RESULTS)/5_4_eco.odb $(SLEW_RESULTS)/5_route.odb
-	cp $(SLEW_RESULTS)/5_4_eco.sdc $(SLEW_RESULTS)/5_route.sdc
-	GRID_VIAS_DB=$(SLEW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
-	  $(PROJECT_ROOT)/flow/keokuk_fg/grid_vias.tcl
-	PORT_NETS_DB=$(SLEW_RESULTS)/5_route.odb openroad -exit -no_splash -threads 1 \
-	  $(PROJECT_ROOT)/flow/keokuk_fg/port_nets.tcl
-	$(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/keokuk_fg/vt_hold.tcl \
-	  RUN_LOG_NAME_STEM=5_5_vt_hold
-	$(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) do-finish do-gds
+	$(call slew_pass,$(ECO_RESULTS),$(SLEW_VARIANT))
+
+$(SLEW3_FINAL): $(SLEW_FINAL)
+	$(call slew_pass,$(SLEW_RESULTS),$(SLEW3_VARIANT))
+
+# The last stage swaps the driver of each net still over 318 ps at SS on
+# the extracted wires to its SLVT twin, with no wire changed
+# (slew_flavour.tcl), and writes the GDS again. Its result, in the variant
+# eco_flavour, is the top that is signed off.
+FLAVOUR_VARIANT ?= eco_flavour
+FLAVOUR_RESULTS  = $(RESULTS_ROOT)/$(FLAVOUR_VARIANT)
+FLAVOUR_FINAL    = $(FLAVOUR_RESULTS)/6_final.odb
+
+$(FLAVOUR_FINAL): $(SLEW3_FINAL) $(PROJECT_ROOT)/flow/keokuk_fg/slew_flavour.tcl
+	mkdir -p $(FLAVOUR_RESULTS)
+	cp $(SLEW3_RESULTS)/6_final.odb $(FLAVOUR_RESULTS)/input.odb
+	cp $(SLEW3_RESULTS)/5_route.sdc $(FLAVOUR_RESULTS)/5_route.sdc
+	cp $(SLEW3_RESULTS)/scan_chains.txt $(FLAVOUR_RESULTS)/scan_chains.txt
+	$(ORFS) FLOW_VARIANT=$(FLAVOUR_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
+	  ECO_EXTRACT="$(FLAVOUR_RESULTS)/input.odb $(FLAVOUR_RESULTS)/input.spef" RUN_LOG_NAME_STEM=5_6_extract
+	$(ORFS) FLOW_VARIANT=$(FLAVOUR_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/keokuk_fg/slew_flavour.tcl \
+	  SLEW_FLAVOUR_INPUT=$(FLAVOUR_RESULTS)/input.odb SLEW_FLAVOUR_SPEF=$(FLAVOUR_RESULTS)/input.spef \
+	  SLEW_FLAVOUR_OUTPUT=$(FLAVOUR_RESULTS)/5_route.odb RUN_LOG_NAME_STEM=5_6_slew_flavour
+	$(ORFS) FLOW_VARIANT=$(FLAVOUR_VARIANT) do-finish do-gds
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# The views are those of the second slew pass, the top that is signed off. One
+# The views are those of the flavour stage, the top that is signed off. One
 # corner a session, each with the partition's view of that corner. The
 # netlist and parasitics here are what flat timing and the bus-plan check read.
 FINAL_DIR      := $(WORK_HOME)/final
-FINAL_RESULTS  := $(SLEW_RESULTS)
+FINAL_RESULTS  := $(FLAVOUR_RESULTS)
 PARTITION_LIB   = $(or $(PARTITION_VIEWS),$(PROJECT_ROOT)/build/bank_partition/views)/bank_partition
-VIEW_RUN        = $(ORFS) FLOW_VARIANT=$(SLEW_VARIANT) run VIEWS_DIR=$(FINAL_DIR)
+VIEW_RUN        = $(ORFS) FLOW_VARIANT=$(FLAVOUR_VARIANT) run VIEWS_DIR=$(FINAL_DIR)
 
 .PHONY: views
 views: eco_slew

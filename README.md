@@ -116,7 +116,7 @@ global placement with its flow checks, `signoff run --early` at both levels and 
 | `make top_place` | partition views, then the top through detailed placement |
 | `make function` | bench, coverage and mutants at both levels |
 | `make -C flow/keokuk_fg eco` | timing ECO on the routed top, finished in the variant `eco` |
-| `make -C flow/keokuk_fg eco_slew` | a second ECO pass on the finished ECO result for the last slow hops, finished in the variant `eco_slew`, the top that is signed off |
+| `make -C flow/keokuk_fg eco_slew` | two slew passes on the finished ECO result for the last slow hops (variants `eco_slew` and `eco_slew3`), then SLVT swaps of the drivers still over 318 ps (variant `eco_flavour`, the top that is signed off) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make flat` | flat timing of both levels, both modes, SS and FF, against the port budgets |
 | `make signoff` | both levels to GDS with views, `signoff` and the own scripts (outside CI) |
