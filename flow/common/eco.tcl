@@ -181,6 +181,23 @@ if {![env_var_equals ECO_REPAIR_DESIGN 0]} {
 }
 repair_timing_helper -max_utilization $max_utilization
 
+# Path delays that the level's edits set for this repair alone (the top's
+# port budgets) are reported and taken out, so that the SDC written below
+# holds the flow's constraints only.
+if {[info exists ::eco_repair_only_to] && [llength $::eco_repair_only_to]} {
+  set repair_only_pins [get_pins $::eco_repair_only_to]
+  foreach delay {max min} {
+    set worst_pin ""
+    foreach pin $repair_only_pins {
+      set slack [get_property $pin slack_$delay]
+      if {$worst_pin eq "" || $slack < $worst_slack} { set worst_pin [get_full_name $pin]; set worst_slack $slack }
+    }
+    utl::info FLW 1193 [format "Repair-only path delays (%s) after repair: %d pins, worst %s %+.1f ps" \
+      $delay [llength $repair_only_pins] $worst_pin $worst_slack]
+  }
+  unset_path_exceptions -to $repair_only_pins
+}
+
 source [file join $::env(PROJECT_ROOT) flow common slvt_limit.tcl]
 
 # ----------------------------------------------------------------------------

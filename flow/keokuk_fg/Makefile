@@ -45,7 +45,8 @@ ECO_INPUTS    = $(BASE_RESULTS)/5_route.odb $(PROJECT_ROOT)/flow/common/eco.tcl 
                 $(PROJECT_ROOT)/flow/keokuk_fg/eco_setup.tcl $(PROJECT_ROOT)/flow/keokuk_fg/grid_vias.tcl \
                 $(PROJECT_ROOT)/flow/keokuk_fg/port_nets.tcl $(PROJECT_ROOT)/flow/keokuk_fg/vt_hold.tcl \
                 $(PROJECT_ROOT)/flow/keokuk_fg/partition_clock.tcl $(PROJECT_ROOT)/flow/keokuk_fg/port_skew.tcl \
-                $(PROJECT_ROOT)/flow/keokuk_fg/south_hop_slew.tcl
+                $(PROJECT_ROOT)/flow/keokuk_fg/south_hop_slew.tcl \
+                $(PROJECT_ROOT)/flow/keokuk_fg/port_budgets.tcl
 
 # The base flow is brought up to date through routing first; the ECO then
 # reruns only when its input database or one of its scripts is newer.

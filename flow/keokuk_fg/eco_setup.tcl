@@ -276,6 +276,15 @@ source [file join $::env(PROJECT_ROOT) flow keokuk_fg port_skew.tcl]
 source [file join $::env(PROJECT_ROOT) flow keokuk_fg south_hop_slew.tcl]
 
 # ----------------------------------------------------------------------------
+# Partition port budgets
+# ----------------------------------------------------------------------------
+
+# Set once the partitions' clocks are balanced and the hops repeated, ahead of
+# useful skew, which then keeps its hands off a register that launches into a
+# budget with too little to spare.
+source [file join $::env(PROJECT_ROOT) flow keokuk_fg port_budgets.tcl]
+
+# ----------------------------------------------------------------------------
 # Useful skew at setup misses
 # ----------------------------------------------------------------------------
 
