@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "bank_partition"} continue
   set box [$inst getBBox]
   if {[regexp {u_part[0-3]$} [$inst getName]]} {
-    lappend north_row [list [$box xMin] [$box xMax] [$box yMax] [$box yMin]]
+    lappend north_row [list [$box xMin] [$box xMax] [$box yMax]]
   } else {
     lappend south_row_north [$box yMax]
   }
@@ -71,8 +71,6 @@ set channel_high [tcl::mathfunc::max {*}[lmap entry $north_row {lindex $entry 2}
 # M3, M5 and M7, which the detailed router keeps too. On the same tree that
 # left 9 breaches, all east-west wires in the row channel, with no overflow
 # and 1% less wire (1,008,444 against 1,018,694 um).
-# ORFS sources this hook inside a procedure, so what the procedures below
-# read is global.
 set region_reach [expr {round(0.6 * $dbu)}]
 set die   [$block getDieArea]
 set edges [list [$die xMin]]
@@ -80,84 +78,37 @@ foreach entry $north_row {
   lappend edges [lindex $entry 0] [lindex $entry 1]
 }
 lappend edges [$die xMax]
-set ::route_dbu    $dbu
-set ::route_reach  $region_reach
-set ::route_die    $die
-set ::route_core   [$block getCoreArea]
-set ::route_edges  $edges
-
-proc microns {values} {
-  return [lmap value $values {expr {$value / double($::route_dbu)}}]
-}
-
-# Every gap between the partitions' spans (the margins and the column
-# channels), widened by region_reach, closed on the layers from south to north
-proc close_gaps {layers south north} {
-  set closed {}
-  foreach {west east} $::route_edges {
-    if {$east <= $west} continue
-    set west [expr {max([$::route_die xMin], $west - $::route_reach)}]
-    set east [expr {min([$::route_die xMax], $east + $::route_reach)}]
-    set region [microns [list $west $south $east $north]]
-    foreach layer $layers {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-    }
-    lappend closed $region
+foreach {west east} $edges {
+  if {$east <= $west} continue
+  set west [expr {max([$die xMin], $west - $region_reach)}]
+  set east [expr {min([$die xMax], $east + $region_reach)}]
+  set region [lmap value [list $west $channel_low $east $channel_high] {expr {$value / double($dbu)}}]
+  foreach layer {M3 M5 M7} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
   }
-  return $closed
-}
-
-# The die's edges outside the core obstructed on the layers from south to
-# north. The hook runs again in each ECO, which finds the obstructions in
-# place.
-proc obstruct_die_edges {layers south north} {
-  set block [ord::get_db_block]
-  set tech  [[ord::get_db] getTech]
-  set obstructed {}
-  foreach {west east} [list [$::route_die xMin] [$::route_core xMin] [$::route_core xMax] [$::route_die xMax]] {
-    if {$east <= $west} continue
-    foreach layer $layers {
-      set tech_layer [$tech findLayer $layer]
-      set present 0
-      foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        if {[$box getTechLayer] eq $tech_layer && [$box xMin] == $west && [$box xMax] == $east
-            && [$box yMin] == $south && [$box yMax] == $north} {
-          set present 1
-        }
-      }
-      if {!$present} {
-        odb::dbObstruction_create $block $tech_layer $west $south $east $north
-      }
-    }
-    lappend obstructed [microns [list $west $south $east $north]]
-  }
-  return $obstructed
-}
-
-foreach region [close_gaps {M3 M5 M7} $channel_low $channel_high] {
   utl::info FLW 1131 "Channel or margin: M3, M5 and M7 closed over $region"
 }
-foreach region [obstruct_die_edges {M3 M5 M7} $channel_low $channel_high] {
-  utl::info FLW 1132 "Die edge: M3, M5 and M7 obstructed over $region"
-}
 
-# Row channel crossings
-# The row channel between the two rows may carry a hop east or west only
-# within a column's span (the bus plan, specification section 7). On run
-# R6's tree (4_cts.odb, commit edc3fcf) the route guides still broke the plan
-# 10 times, every one a south-row hop that came down M7 over the next column
-# and crossed a column channel in the row channel on M4 or M6 (for example
-# south_hop_in_489_net21837, M6 from x = 139.9 to 152.5 um at y = 125.1 um).
-# Where the row channel meets a column channel or a margin, M2, M4 and M6 are
-# therefore closed too, reaching one gcell over the rows' edges as well; over
-# a partition those layers are blocked by its abstract anyway. The die's
-# edges there get obstructions on the same layers.
-set row_low  [expr {$channel_low - $region_reach}]
-set row_high [expr {[tcl::mathfunc::min {*}[lmap entry $north_row {lindex $entry 3}]] + $region_reach}]
-foreach region [close_gaps {M2 M4 M6} $row_low $row_high] {
-  utl::info FLW 1133 "Row channel crossing: M2, M4 and M6 closed over $region"
-}
-foreach region [obstruct_die_edges {M2 M4 M6} $row_low $row_high] {
-  utl::info FLW 1134 "Die edge in the row channel: M2, M4 and M6 obstructed over $region"
+# Die edges outside the core. The hook runs again in each ECO, which finds
+# the obstructions in place.
+set core [$block getCoreArea]
+set tech [[ord::get_db] getTech]
+foreach {west east} [list [$die xMin] [$core xMin] [$core xMax] [$die xMax]] {
+  if {$east <= $west} continue
+  foreach layer {M3 M5 M7} {
+    set tech_layer [$tech findLayer $layer]
+    set present 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $tech_layer && [$box xMin] == $west && [$box xMax] == $east
+          && [$box yMin] == $channel_low && [$box yMax] == $channel_high} {
+        set present 1
+      }
+    }
+    if {!$present} {
+      odb::dbObstruction_create $block $tech_layer $west $channel_low $east $channel_high
+    }
+  }
+  utl::info FLW 1132 "Die edge: M3, M5 and M7 obstructed over\
+    [lmap value [list $west $channel_low $east $channel_high] {expr {$value / double($dbu)}}]"
 }
