@@ -30,8 +30,8 @@ View                  ``bank_partition``                     ``keokuk_fg``
 folder                ``build/bank_partition/views/``        ``build/keokuk_fg/final/``
 make target           ``make views``, which runs             ``make views``, which runs
                       ``make -C flow/bank_partition views``  ``make -C flow/keokuk_fg views``
-last written by       run R3 (a clean rebuild that           run R3, from the result of its
-                      repeated run P05)                      second ECO pass (``eco_slew``)
+last written by       run R6, from run R5's partition        run R6, from its last ECO stage
+                      database (a repeat of run P05)         (``eco_flavour``)
 GDS                   ``bank_partition.gds``                 ``keokuk_fg.gds``
 LEF abstract          ``bank_partition.lef``                 ``keokuk_fg.lef``
 Liberty, SS           ``bank_partition_slow.lib``            ``keokuk_fg_slow.lib``
@@ -105,8 +105,8 @@ Clock           Pin                                   ``func``    ``shift``
 allows 30 ps of uncertainty for setup and 10 ps for hold, which must cover the jitter and skew of
 the chip's clocks at these pins. On-chip variation is 5% on cells and nets.
 
-The insertion delays below are those of run R3, a clean rebuild whose top views come from its second
-ECO pass. Liberty figures are those of the rising edge, on which every register is clocked. The
+The Liberty insertion delays below are those of run R3, a clean rebuild whose top views come from its
+second ECO pass; the rows from flat timing are those of run R6. Liberty figures are those of the rising edge, on which every register is clocked. The
 partition rows give the delay from the partition's ``clk`` pin to its own registers; the clock
 arrival table rows come from run R4's partition views, written from the same partition database.
 
@@ -119,8 +119,8 @@ Figure (ps)                                 SS               TT       FF        
                                                                                        estimate
 ``ring_clk``, ``max_clock_tree_path``       58.6             44.1     35.8             top Liberty, run R3
 ``ring_clk``, ``min_clock_tree_path``       53.2             40.0     32.4             top Liberty, run R3
-``clk``, mean at the top's registers        588.0            not run  353.8            flat timing, run R3
-``clk``, mean at partition registers        550.9 to 569.9   not run  343.0 to 364.2   flat timing, run R3
+``clk``, mean at the top's registers        610.0            not run  364.5            flat timing, run R6
+``clk``, mean at partition registers        581.1 to 604.0   not run  361.5 to 387.0   flat timing, run R6
 partition, ``max_clock_tree_path``          168.9            129.0    106.5            partition Liberty, run R3
 partition, ``min_clock_tree_path``          131.9            96.1     75.8             partition Liberty, run R3
 partition, registers' mean, 0 ps at clk     156.2            118.7    97.3             clock arrival table, R4
@@ -137,7 +137,13 @@ partitions' mean arrivals lie within 19.0 ps of each other at SS, from ``u_part4
 top's registers. The late port budget misses of section 8 follow from that offset. From commit
 c6e4020 the balance reads the clock arrival table at each pin's slew; in run R4's first ECO pass
 the routed branch came out up to 110 ps late, and the partitions ended 35.4 ps apart at SS (607.7
-to 643.1 ps, top 646.2 ps).
+to 643.1 ps, top 646.2 ps). In run R6 the routed branch came out 20.4 to 90.2 ps after the top's
+registers at SS by the ECO's estimate; the balance, judged on the larger of the SS and FF offsets
+(commit a238e0c), left them at -21.7 to -1.7 ps at SS and +1.5 to +26.0 ps at FF. Flat timing of
+R6 puts the partitions' mean arrivals within 22.9 ps of each other at SS (581.1 to 604.0 ps, 6.0 to
+28.9 ps before the top's 610.0 ps) and within 25.5 ps at FF (361.5 to 387.0 ps, top 364.5 ps).
+The south row's branch down over the north row is mostly wire, which keeps its delay at FF while
+buffers halve theirs, so no choice of whole buffers holds both corners within 20 ps.
 
 3.2 Resets
 ----------
@@ -271,21 +277,21 @@ x = 68.27 um.
 
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | Ports            | Driver or load    | Pins (north     | Mode      | Delay | Hold | Met in flat timing,   |
-|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run R3 (margin,       |
+|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run R6 (margin,       |
 |                  |                   | in um)          |           |       |      | late / early, ps)     |
 +==================+===================+=================+===========+=======+======+=======================+
-| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | yes, +18.8 / +3.5     |
+| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | yes, +30.2 / +24.5    |
 | ``bcast_valid``, |                   |                 +-----------+-------+------+-----------------------+
-| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,889.8 / +3.5  |
+| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,901.2 / +24.5 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | no, -18.2 / +13.3     |
+| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | yes, +3.4 / +23.6     |
 | ``load_valid``,  |                   | and 68.65 to    +-----------+-------+------+-----------------------+
-| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | yes, +1,852.8 / +13.3 |
+| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | yes, +1,874.4 / +23.6 |
 | ``load_data``    |                   |                 |           |       |      |                       |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | yes, +108.0 / +32.6   |
+| ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | yes, +103.8 / +58.4   |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,979.0 / +32.6 |
+|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,974.8 / +58.4 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | ``part_id``      | BUFx4_ASAP7_75t_R | 18.59 to 19.40  | ``func``  | 629   | 20   | constant, tied at     |
 |                  |                   |                 |           |       |      | the top               |
@@ -300,20 +306,20 @@ x = 68.27 um.
 | ``scan_in``      | BUFx4_ASAP7_75t_R | 16.91 to 17.34  | ``func``  | 629   | 20   | not judged in         |
 |                  |                   |                 |           |       |      | ``func``              |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 20   | no, -148.7 / +15.2    |
+|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +25.3 / +26.3    |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +86.7 / +11.6    |
+| Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +87.2 / +10.4    |
 | ``psum_valid``,  |                   |                 +-----------+-------+------+-----------------------+
-| ``psum_data``    |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,272.7 / +11.6 |
+| ``psum_data``    |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,273.2 / +10.4 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | ``scan_out``     | 10 fF             | 17.48 to 17.92  | ``func``  | 629   | 0    | not judged in         |
 |                  |                   |                 |           |       |      | ``func``              |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,247.8 / +22.2 |
+|                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,232.4 / +20.9 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 
-The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run R3 after
-its second ECO pass, at SS and FF in both modes. Each partition copy carries
+The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run R6 after
+its last ECO stage, at SS and FF in both modes. Each partition copy carries
 the partition's extracted parasitics. In every row the worst late margin lies at SS and the worst
 early margin at FF, and those are the figures given. The column is replaced with the figures of each
 later top run.
@@ -328,18 +334,19 @@ gives the scan ports no budget in ``func``, and flat timing does not judge them 
 partition's constraints still hold them to the functional budget. The row bits ``load_addr[4]``,
 ``[8]`` and ``[9]`` are read by no cell of the partition, because the top decodes them.
 
-In run R3 the one functional late miss lies at ``u_part4/load_data[1]`` (18.2 ps), and the shift
-scan input of ``u_part7`` is 148.7 ps late, on a wire across the die that the functional
-constraints never bound. The late margins follow from the partitions' registers being clocked 18.1
-to 37.1 ps before the top's at SS (section 3.1). ``rst_n`` reaches all eight partitions from one
-register. The worst setup of the whole flat design is -9.5 ps at SS in ``func``, on the
-``force_data[54]`` port of the top, and the worst hold -5.0 ps at SS and -1.4 ps at FF, on the
-partial-force bus, where the partition's view gives its outputs one late clock-to-output arc. The
-partition's output budget is met on those paths. The worst slack of each bus through the partition
-ports is given in the Keokuk-FG Specification, section 7. Run R4 (commit c6e4020) gives the chain
-inputs their shift budget in the flow and derates the view for early delays; its first ECO pass
-meets flat setup, hold and the shift budget, and misses the grid-load and broadcast late budgets at
-``u_part4`` by 90.4 and 25.9 ps.
+In run R6 every budget is met. The tightest is the grid-load late budget, 3.4 ps at
+``u_part4/load_data[236]``, and the partitions' registers are clocked 6.0 to 28.9 ps before the
+top's at SS (section 3.1). The worst setup of the whole flat design is +5.7 ps at SS in ``func``,
+and the worst hold +21.3 ps at SS and +12.9 ps at FF. The worst slack of each bus through the
+partition ports is given in the Keokuk-FG Specification, section 7. Up to run R5 the top timed a
+partition input only against the partition's Liberty view, whose setup check holds the partition's
+short path from pin to register, and flat timing of R5 found ``u_part4/load_valid`` 67.2 ps past
+its late budget while that check kept 79.7 ps. From commit edc3fcf the top's ECO repairs against
+these budgets as well (``flow/keokuk_fg/port_budgets.tcl``): each partition input gets a max delay
+at its late budget at SS and a min delay at its early budget at FF, less 5 ps, for that repair
+alone. In R6 the repair found 7 inputs under that margin (worst ``u_part4/load_valid``, 57.4 ps
+past its budget), resized 61 cells, and left every input at least 15.6 ps inside it by its own
+estimate.
 
 The partition's constraints, ``constraints/bank_partition.func.sdc`` and
 ``constraints/bank_partition.shift.sdc``, are the machine-readable form of these budgets. They are
@@ -427,27 +434,23 @@ die (section 9).
 11 Open items
 =============
 
-The design is not signed off. In run R3, a clean rebuild of commit 5fa6356, the partition's whole
-sign-off run gives SIGNOFF PASS with 29 checks. The top's passed 29 checks, slew, setup, hold, port
-skew and clock slew among them, and failed ``record`` on a hold figure that ``runs/signoff.csv``
-held from run T11. With the record renewed, a second whole run of the top on the same layout
-gives SIGNOFF PASS with 30 checks (``runs/r3_full_rebuild.rst``). The project's own flat
-timing and routed-bus checks fail. Each open item stands in ``signoff/pending`` and is listed below
-with its latest figure.
+The design is not signed off. In run R6, ``make signoff`` of commit edc3fcf, both levels give
+SIGNOFF PASS: the partition with 29 checks, also under the release bars, and the top with 30
+checks on a second whole run after ``runs/signoff.csv`` was renewed from R6 (its first run failed
+only ``record``, on a wire length 2.5% shorter than the figure recorded from run R3). Flat timing
+passes in both modes at SS and FF with every port budget met, and scan shift, SLVT, floorplan and
+wire density pass. Each open item stands in ``signoff/pending`` and is listed below with its
+latest figure (``runs/r6_port_budgets.rst``).
 
 =====================  ==========================================================  ======
 Item                   Figure                                                      Run
 =====================  ==========================================================  ======
-flat timing            setup -9.5 ps at SS on the ``force_data[54]`` port;         R3
-                       partial-force hold -5.0 ps at SS and -1.4 ps at FF;
-                       ``u_part4/load_data[1]`` 18.2 ps past its late budget;
-                       ``u_part7`` scan input 148.7 ps past the shift budget
-flat timing, after     setup, hold and shift pass; grid-load and broadcast late    R4, first
-commit c6e4020         budgets missed by 90.4 and 25.9 ps at ``u_part4``, whose    ECO pass
-                       registers are clocked 38.5 ps before the top's
-bus plan               1,674 breaches of the routed-bus check with every station   R3
-                       in its place, nearly all on south-row hops down the column
-                       channels and margins
-bus plan, after        1,011 breaches, in the gcells that straddle a partition's   R4, first
-commit c6e4020         edge                                                        ECO pass
+bus plan               30 breaches of the routed-bus check with every station in   R6
+                       its place (R5 541, R3 1,674): 21 east-west runs in the row
+                       channel outside the column spans, on south-row hops that
+                       came down M7 over the column to the west of their
+                       partition, and 9 just below the strip's edge over a column
+                       channel
+partitions' clock      mean arrivals within 22.9 ps of each other at SS against    R6
+spread                 the 20 ps target (section 3.1), 25.5 ps at FF
 =====================  ==========================================================  ======

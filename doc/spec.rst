@@ -615,6 +615,17 @@ a short wire. The hold budgets are a minimum input delay of 20 ps and a minimum 
 partition's registers (its SRAMs not counted), and the full list is given in the Keokuk-FG
 Integration Notes, section 8.
 
+Because each budget counts from its own partition's mean clock arrival, a partition clocked d ps
+before the top's registers leaves the top d ps less for the late budget and d ps more for the early
+one, and a partition clocked late the reverse. The offsets that the budgets bear follow from the top's
+own paths. In run R6 the input with the least late margin, ``u_part4/load_data[236]``, was
+reached 599.2 ps after the top's mean clock arrival at SS, and the one with the least early margin,
+``u_part2/bcast_data[3]``, 41.5 ps after it at FF. On those paths a partition may stand up to
+629 - 599.2 = 29.8 ps before the top's registers at SS, and up to 41.5 - 20 = 21.5 ps after them at
+FF, a window of about 51 ps. That is more than 20 ps, so the partitions' mean arrivals are held
+within 20 ps of each other at SS, the figure that the plan gave. The window rests on the top's
+paths of one run, and flat timing judges every input against its budget in every run.
+
 6.5 Wire-density estimate
 -------------------------
 
@@ -662,9 +673,9 @@ grid load             north pins at the middle, along the strip on M4     pin re
 ====================  ==================================================  ==================================================
 
 The routed top must follow this plan, and ``scripts/bus_plan.py`` checks it on the routed
-database. Its figures are given below. Those marked as routed come from the routed top of run
-T11 after its first ECO pass (``scripts/bus_slew.tcl`` on the final database with its SS
-parasitics), and the slacks from flat timing of the same run.
+database. Its figures are given below. Those marked as routed come from the final routed top of
+run R6 (``scripts/bus_slew.tcl`` on its final database with its SS parasitics), and the slacks
+from flat timing of the same run.
 
 7.1 Stations
 ------------
@@ -676,14 +687,14 @@ median and extent in x of its registers as routed. Every station register lies i
 ====================  ==============  =====  ============================  =======================
 Bus                   Station         Edge   Planned x (um)                Routed x, median (span)
 ====================  ==============  =====  ============================  =======================
-weight broadcast      launch          3      over column 0 (5.2 to 141.7)  73.0 (55.0 to 90.1)
-weight broadcast      middle          4      291.2 +- 36.3                 289.6 (273.2 to 307.6)
-partial-force return  column 0 to 3   16     over the column +- 36.3       116.7, 213.3, 408.8, 499.9
-partial-force return  pair 0, pair 1  17     146.0, 436.3 +- 36.3          145.3, 434.9
-partial-force return  final           18     291.2 +- 36.3                 290.2 (272.9 to 308.5)
+weight broadcast      launch          3      over column 0 (5.2 to 141.7)  72.9 (55.7 to 90.3)
+weight broadcast      middle          4      291.2 +- 36.3                 289.7 (272.5 to 307.6)
+partial-force return  column 0 to 3   16     over the column +- 36.3       109.3, 213.9, 402.8, 511.5
+partial-force return  pair 0, pair 1  17     146.0, 436.3 +- 36.3          145.3, 434.2
+partial-force return  final           18     291.2 +- 36.3                 290.2 (272.5 to 308.5)
 grid load             pin register    0      below its pin (251.1 to       293.0 (251.3 to 336.6)
                                              331.2) +- 8.0
-grid load             station 1, 2    1, 2   along the strip               292.5, 293.9
+grid load             station 1, 2    1, 2   along the strip               292.7, 294.2
 ====================  ==============  =====  ============================  =======================
 
 The pin register station was planned at the middle +- 36.3 um. The grid pins themselves span
@@ -700,18 +711,18 @@ share of routed length on each layer is given below for the main hops.
 ====================  ===============================  =========  ===  ===  ===  ===  ===  ===
 Bus                   Hop                              Length um  M2   M3   M4   M5   M6   M7
 ====================  ===============================  =========  ===  ===  ===  ===  ===  ===
-weight broadcast      launch to middle                 41,258     9%   10%  31%  12%  38%  0%
-weight broadcast      middle, east-west to columns     85,444     22%  13%  37%  6%   23%  0%
-weight broadcast      down to the south row            111,185    6%   7%   9%   8%   9%   61%
-partial-force return  south row up to the column       96,433     13%  16%  11%  6%   9%   45%
-partial-force return  column to pair                   62,642     41%  29%  23%  3%   4%   0%
-partial-force return  pair to final                    37,182     21%  15%  36%  6%   21%  0%
-grid load             station 2, east-west             150,704    23%  17%  40%  5%   15%  0%
-grid load             down to the south row            161,658    3%   2%   6%   3%   6%   80%
+weight broadcast      launch to middle                 41,398     10%  12%  35%  11%  32%  0%
+weight broadcast      middle, east-west to columns     85,168     19%  13%  40%  6%   22%  0%
+weight broadcast      down to the south row            91,166     2%   2%   6%   3%   5%   83%
+partial-force return  south row up to the column       88,056     10%  15%  9%   4%   7%   54%
+partial-force return  column to pair                   71,738     41%  28%  26%  2%   3%   0%
+partial-force return  pair to final                    36,193     32%  14%  29%  6%   20%  0%
+grid load             station 2, east-west             145,327    25%  14%  39%  5%   18%  0%
+grid load             down to the south row            156,169    3%   2%   6%   3%   5%   83%
 ====================  ===============================  =========  ===  ===  ===  ===  ===  ===
 
-The hops over the north row run on M7 as planned (61% to 80% of their length, the rest being the
-vertical stacks and the short runs at either end). In the strip, M2 and M3 carry 22% to 70% of
+The hops over the north row run on M7 as planned (54% to 83% of their length, the rest being the
+vertical stacks and the short runs at either end). In the strip, M2 and M3 carry 22% to 69% of
 the east-west length where the plan has M4 and M6.
 
 7.3 Repeaters
@@ -729,18 +740,19 @@ of a stage with a repeater at one end).
 ====================  ===============================  ===========  ========  ========
 Bus                   Hop                              Median (um)  p90 (um)  Max (um)
 ====================  ===============================  ===========  ========  ========
-weight broadcast      launch to middle                 49.2         110.4     141.4
-weight broadcast      middle, east-west to columns     58.6         137.3     165.1
-weight broadcast      down to the south row            91.4         123.8     184.3
-partial-force return  south row up to the column       23.0         141.0     187.2
-partial-force return  pair to final                    46.1         108.6     126.1
-grid load             station 2, east-west             89.3         118.1     162.0
-grid load             down to the south row            72.0         123.9     193.5
+weight broadcast      launch to middle                 46.7         110.3     140.0
+weight broadcast      middle, east-west to columns     53.6         136.8     159.6
+weight broadcast      down to the south row            101.4        123.7     146.9
+partial-force return  south row up to the column       21.8         134.8     161.8
+partial-force return  pair to final                    46.2         107.0     127.2
+grid load             station 2, east-west             86.7         114.8     144.0
+grid load             down to the south row            67.9         123.8     186.2
 ====================  ===============================  ===========  ========  ========
 
-Every measured spacing lies inside the derived 200 um of M4. The slew limit is still missed on 49
-pins at SS (run T11), all on hops to or from the south row whose last stage also runs 50 to 100 um
-on M2 to M6 in the strip or the row channel before or after its 124 um of M7.
+Every measured spacing lies inside the derived 200 um of M4. In run R6 no bus pin is over the slew
+limit at SS (the worst is 304.0 ps, on the grid load from station 2). In run T11, 49 pins were,
+all on hops to or from the south row whose last stage also ran 50 to 100 um on M2 to M6 in the
+strip or the row channel before or after its 124 um of M7.
 
 7.4 Feedthroughs
 ----------------
@@ -753,14 +765,14 @@ the north partition of the same column, which the abstract leaves to the top (se
 
 The worst slack of each bus through the partition ports is given below, from flat timing across
 both levels with extracted parasitics (``scripts/flat_timing.sh``), setup at SS and hold at FF, in
-each mode. The figures are those of run T11 after its first ECO pass.
+each mode. The figures are those of run R6.
 
 ====================  ==========================  ==========================
 Bus                   func, setup SS / hold FF    shift, setup SS / hold FF
 ====================  ==========================  ==========================
-weight broadcast      +63.7 / +26.2 ps            +4,120.7 / +26.2 ps
-partial-force return  +367.2 / -22.6 ps           +4,424.2 / -22.6 ps
-grid load             +45.6 / +41.9 ps            +4,102.6 / +41.9 ps
+weight broadcast      +144.4 / +39.6 ps           +4,201.4 / +39.6 ps
+partial-force return  +412.2 / +15.8 ps           +4,469.2 / +15.8 ps
+grid load             +100.8 / +52.4 ps           +4,157.8 / +52.4 ps
 ====================  ==========================  ==========================
 
 8 Power

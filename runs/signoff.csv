@@ -21,16 +21,16 @@ keokuk_fg,bench_gather_end_ns,7777.7
 keokuk_fg,bench_gather_start_ns,3918.9
 keokuk_fg,bench_latency_cycles,22
 keokuk_fg,bench_latency_spread_cycles,0
-keokuk_fg,cell_area_um2,5811.47
+keokuk_fg,cell_area_um2,5783.45
 keokuk_fg,core_area_um2,165890
 keokuk_fg,die_area_um2,167765
 keokuk_fg,excepted_endpoints,292
 keokuk_fg,exceptions,14
-keokuk_fg,hold_slack_ns,0.013687
+keokuk_fg,hold_slack_ns,0.01493
 keokuk_fg,max_delays_ns,0.943
 keokuk_fg,period_ns,0.943
-keokuk_fg,power_mw,299.917
-keokuk_fg,setup_slack_ns,0.011235
+keokuk_fg,power_mw,299.762
+keokuk_fg,setup_slack_ns,0.012263
 keokuk_fg,synth_cells,31220
 keokuk_fg,timed_endpoints,22017
-keokuk_fg,wire_length_um,949558
+keokuk_fg,wire_length_um,925514

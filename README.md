@@ -9,77 +9,74 @@ scaling, grid-load distribution and a register ring in a strip along its north e
 copies (`u_part0` to `u_part7`) of one hardened partition, `bank_partition`, which holds eight SRAM
 banks, the crossbar and two multiply lanes.
 
-![Routed keokuk_fg without its power layers, run R5](runs/pictures/keokuk_fg_routed_small.png)
+![Routed keokuk_fg without its power layers, run R6](runs/pictures/keokuk_fg_routed_small.png)
 
 Release 1.0 is commit eee4feb, built from RTL by `make signoff` in a clean clone (run R1,
-`runs/r1_release_1_0.rst`). **The design is not signed off.** The latest full run is R5
-(`runs/r5_trunk_rebuild.rst`), a clean `make signoff` of commit 12be451. In it the partition gives
-SIGNOFF PASS (29 checks). The top's run passed 29 checks and failed `electrical` on two data pins
-over the slew limit at SS (346.6 and 320.5 ps against 320); two scripted ECO stages on its routed
-top (a third slew pass and a flavour swap, `flow/keokuk_fg/slew_flavour.tcl`, not yet part of
-`make signoff`) cleared them, and a whole `signoff run` of that layout gives SIGNOFF PASS (30
-checks). Both levels of R5 therefore pass the `signoff` command. Of the project's
-own checks, flat timing now fails only the grid-load and broadcast late budgets at `u_part4` (by
-67.2 and 20.3 ps at SS), and the routed buses break the plan 541 times; scan shift, SLVT, floorplan
-and wire density pass. The previous full run, R3 (`runs/r3_full_rebuild.rst`), passed the
-`signoff` command at both levels, the top on a second run with a renewed record.
-
-Commit a238e0c, after R5, closes the global router's gcells at the channel and die edges (route
-guides on R4's tree: 9 breaches of the bus plan against 115) and judges the ECO's partition clock
-balance at SS and FF together. No routed run of it has been made yet.
+`runs/r1_release_1_0.rst`). **The design is not signed off**: the project's routed-bus check fails
+and one clock target is missed, as listed below. The latest full run is R6
+(`runs/r6_port_budgets.rst`), `make signoff` of commit edc3fcf in a fresh clone, whose build began
+with run R5's partition stages (no partition input had changed) and ran every stage of the top. In
+it both levels give SIGNOFF PASS: the partition with 29 checks, also under the release bars
+(`--release`), and the top with 30 checks on a second whole run after its record of figures was
+renewed (its first failed only `record`, on a wire length 2.5% shorter than the recorded one). Of
+the project's own checks, flat timing now passes in both modes at SS and FF with every port budget
+met, and scan shift, SLVT, floorplan and wire density pass; the routed buses break the plan 30 times
+(R5: 541), and the partitions' mean clock arrivals lie within 22.9 ps of each other at SS against
+the 20 ps target.
 
 ## Targets and results
 
-The table below gives each target of the specification against the measured result of run R5
-(commit 12be451) unless another run is named. Run records are in `runs/` (`runs/runs.rst` holds the
+The table below gives each target of the specification against the measured result of run R6
+(commit edc3fcf) unless another run is named. Run records are in `runs/` (`runs/runs.rst` holds the
 table of runs). Figures that rest on the partition abstract or the SRAM's typical-only model are
 estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +10.8 ps; flat across both levels +3.5 ps | R5, 12be451 |
-| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +14.8 ps (FF) after the slew ECO, +12.6 ps before it; flat +20.9 ps (SS), +12.8 ps (FF) | R5 |
-| Throughput | 4 cycles an atom or fewer | 4 cycles | R5, bench `workload` |
-| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | R5, bench `workload` |
-| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | R5 |
-| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | R5 |
-| Partition utilization | 56% at RTL freeze | 56.3% routed | R3 |
-| SLVT share | 25% or less a level | partition 21.2%; top 19.4% | R5 |
-| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | R5 |
-| DRC, LVS | clean | both levels 0, LVS clean | R5 |
-| Slew | 320 ps data, 60 ps clock pins at TT | partition 0 pins over; top 0 after the slew ECO (2 over at SS, worst 346.6 ps, before it); top clock pins 47.9 ps | R5 |
-| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 37.6 ps | R5 |
-| Partitions' mean clock arrivals | within 20 ps at SS | 19.8 ps (574.7 to 594.5 ps), 2.7 to 22.5 ps before the top's registers (597.2 ps); 27.3 ps at FF | R5, flat timing |
+| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +12.3 ps; flat across both levels +5.7 ps | R6, edc3fcf |
+| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +14.9 ps (FF); flat +21.3 ps (SS), +12.9 ps (FF) | R6 |
+| Throughput | 4 cycles an atom or fewer | 4 cycles | R6, bench `workload` |
+| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | R6, bench `workload` |
+| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | R6 |
+| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | R6 |
+| Partition utilization | 56% at RTL freeze | 56.3% routed | R6 |
+| SLVT share | 25% or less a level | partition 21.2%; top 19.5% | R6 |
+| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | R6 |
+| DRC, LVS | clean | both levels 0, LVS clean | R6 |
+| Slew | 320 ps data, 60 ps clock pins at TT | both levels 0 data pins over; top clock pins 51.1 ps | R6 |
+| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 34.2 ps | R6 |
+| Partitions' mean clock arrivals | within 20 ps at SS | **missed**: 22.9 ps (581.1 to 604.0 ps), 6.0 to 28.9 ps before the top's registers (610.0 ps); 25.5 ps at FF. Every port budget is met | R6, flat timing |
+| Port budgets | 629 ps late, 20 ps early, both modes | met; tightest grid load late +3.4 ps (SS), partial force early +10.4 ps (FF) | R6, flat timing |
+| Routed buses | the bus plan | **missed**: 30 breaches (R5 541) | R6, `scripts/bus_plan.py` |
 | Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | floorplan check, R2 |
 | Coverage | 90% lines and branches | 100% lines, 99.2% branches | R3 |
 | Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | R3 |
-| Scan | chains flushed at both levels | partition 4 chains, top 39 chains pass | R5 |
-| Power, workload at TT | -- | top 299.8 mW, partition 33.8 mW | R5 |
+| Scan | chains flushed at both levels | partition 4 chains, top 39 chains pass | R6 |
+| Power, workload at TT | -- | top 299.8 mW, partition 33.8 mW | R6 |
 
 ## Closed and open
 
 Closed: the specification, its reviews and the final-station change with its review, the
 reference model, the RTL of both levels, the bench with its throughput and latency figures, the
-constraints of both modes, the partition from RTL to GDS with SIGNOFF PASS, the top from RTL to GDS
-with a scripted ECO that meets setup, hold, slew, port skew and clock slew at sign-off (SIGNOFF PASS on R3's layout and on R5's after its slew ECO), the register map
-(`doc/interface.rst`), the integration notes with the port budgets of both modes
-(`doc/integration.rst`), the repeater derivation (`doc/repeaters.rst`), and the hand-off views
-(`make views`).
+constraints of both modes, both levels from RTL to GDS with `make signoff` and SIGNOFF PASS (run
+R6; the top after its record of figures was renewed, see below), flat timing of both levels in both
+modes at SS and FF with every port budget met, the register map (`doc/interface.rst`), the
+integration notes with the port budgets of both modes (`doc/integration.rst`), the repeater
+derivation (`doc/repeaters.rst`), and the hand-off views (`make views`).
 
-Open, each with its figure from run R5 and, for the own checks, its row in `signoff/pending`:
+Open, each with its figure from run R6 and its row in `signoff/pending`:
 
-- Sign-off of the top: R5's own run failed `electrical` on two slew pins; the layout signs off
-  only after two ECO stages run by hand from committed scripts (third slew pass, flavour swap),
-  which `make signoff` does not yet include. A single clean `make signoff` that passes at both
-  levels is still to be run.
-- Flat timing: only the grid-load and broadcast late budgets at `u_part4` miss, by 67.2 and 20.3 ps
-  at SS; `u_part4`'s registers are clocked 22.5 ps before the top's. Setup (+3.5 ps), hold (+20.9
-  ps at SS, +12.6 ps at FF) and the shift budgets pass. The partitions' clock arrivals lie within
-  19.8 ps at SS but 27.3 ps at FF: the branch down to the south row is mostly wire, which keeps its
-  delay at FF while buffers halve theirs, so no choice of whole buffers holds both corners within
-  20 ps.
-- Routed buses: 541 breaches of the plan (R3 1,674, R4 1,015), 319 of them on three hops routed
-  up the middle channel and the die's edges; every station is in its place.
+- Routed buses: 30 breaches of the plan (R5 541, R3 1,674), every station in its place. 21 are
+  east-west runs in the row channel outside the column spans, on south-row hops brought down M7 over
+  the column to the west of their partition; 9 are east-west runs just below the strip's edge over a
+  column channel. Closing the row channel's crossings (trial run R7) made global route overflow.
+- Partitions' clock spread: 22.9 ps at SS against the 20 ps target (R5: 19.8 ps) and 25.5 ps at
+  FF. The branch down to the south row is mostly wire, which keeps its delay at FF while buffers
+  halve theirs, so no choice of whole buffers holds both corners within 20 ps. The port budgets
+  that the target protects are all met.
+- The top's `record` check failed in R6's own run, on a wire length 2.5% under the figure that
+  `runs/signoff.csv` held from run R3 (925,514 against 949,558 um); with the record renewed from R6,
+  a second whole run of the top on the same layout gives SIGNOFF PASS with 30 checks.
 - The register ring's clear can cross a ring reset badly (weakness W1 of `doc/design_review.rst`,
   section 3), which is not fixed. Weakness W2, where the reference model cleared `ERR_TAG`, is fixed
   at commit 5012daa, after the release, and covered by the `ring_regs` test.
