@@ -85,6 +85,7 @@ def layer_list(counter):
 class Breaches:
     def __init__(self):
         self.items = collections.defaultdict(list)
+        self.nets = set()
 
     def add(self, bus, kind, subject, detail=""):
         self.items[bus].append((kind, subject, detail))
@@ -581,6 +582,7 @@ def measure_bus(plan, tree, guides, breaches, bus):
             rule = check_shape(plan, shape, own_pins, served)
             if rule is not None:
                 breaches.add(bus, rule, plain_name(name), describe(shape))
+                breaches.nets.add(name)
             if shape.direction == "ns" and shape.level == TOP_LAYER_LEVEL:
                 for box in plan.boxes.values():
                     part = overlap(shape.line[:2] + (shape.line[2] + 1, shape.line[3]), box)
@@ -777,6 +779,9 @@ def main():
     parser.add_argument("--no-slack", action="store_true", help="leave slack unread")
     parser.add_argument("--guides", action="store_true",
                         help="read route guides instead of wires, for development only")
+    parser.add_argument("--nets-out", metavar="FILE",
+                        help="write the nets whose wires break a shape rule, one a line, "
+                             "as the database names them (the corridor stage reroutes them)")
     args = parser.parse_args()
 
     if not os.path.isfile(args.db):
@@ -901,6 +906,14 @@ def main():
     print(f"  other partition pin nets  {len(other_nets):6d}  (clock, reset, straps, scan; not checked)")
     print(f"  feedthrough pins          {unplanned:6d}  (partition pins outside its port list)")
     breaches.show("top")
+
+    if args.nets_out:
+        with open(args.nets_out, "w") as handle:
+            handle.write("# Written by scripts/bus_plan.py: nets whose wires break a shape rule of the bus plan\n")
+            handle.write(f"# {args.db}\n")
+            for name in sorted(breaches.nets):
+                handle.write(name + "\n")
+        print(f"  nets written       {len(breaches.nets)} to {args.nets_out}")
 
     # Result
     print()

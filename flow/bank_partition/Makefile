@@ -39,12 +39,27 @@ gp_checks:
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Timing views and parasitics are written one corner a session.
+# Timing views and parasitics are written one corner a session. They are
+# written again only when the routed partition or a script or constraint
+# that they read has changed: the top's flow reads them, and views written
+# anew with the same content made the top's next make start again from
+# synthesis (run R6). The GDS, copied last, stands for the whole set. The
+# flow's GDS is left out of the inputs, since ORFS merges it again at every
+# make: it follows from 6_final.odb.
 VIEWS_DIR := $(WORK_HOME)/views
 RESULTS   := $(WORK_HOME)/results/asap7/bank_partition/base
 VIEW_RUN   = $(ORFS) run VIEWS_DIR=$(VIEWS_DIR)
+VIEWS_LAST := $(VIEWS_DIR)/bank_partition.gds
+VIEWS_INPUTS = $(RESULTS)/6_final.odb \
+               $(PROJECT_ROOT)/flow/bank_partition/config.mk \
+               $(wildcard $(PROJECT_ROOT)/constraints/bank_partition.*.sdc) \
+               $(PROJECT_ROOT)/flow/common/write_views.tcl $(PROJECT_ROOT)/flow/common/write_mode_sdc.tcl \
+               $(PROJECT_ROOT)/flow/common/scan_trace.tcl
 
 views: final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(VIEWS_LAST)
+
+$(VIEWS_LAST): $(VIEWS_INPUTS)
 	mkdir -p $(VIEWS_DIR)
 	$(VIEW_RUN) VIEW_CORNER=SS RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_SS
 	$(VIEW_RUN) VIEW_CORNER=TT RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=7_views_TT
