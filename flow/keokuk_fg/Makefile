@@ -69,21 +69,23 @@ $(ECO_FINAL): $(ECO_INPUTS)
 	  RUN_LOG_NAME_STEM=5_5_vt_hold
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
-# A slew pass on a finished result, with the hop script alone ahead of
-# repair and a target of 310 ps, gives a repeater to each hop that the
-# previous pass's extraction put under its target and sign-off over the
-# 320 ps limit (run R2: u_part5/bcast_data[155], 330.5 ps). It runs at 8
-# threads, as when it was first run on R2's top. Arguments: the results
-# folder of the input, and the variant of the pass.
+# An ECO pass on a finished result (eco.tcl, then the grid vias, the port
+# net names, the hold flavours and finish) runs at 8 threads, as when it was
+# first run on R2's top. Arguments: the results folder of the input, the
+# variant of the pass, and its settings for eco.tcl.
+#
+# A slew pass, with the hop script alone ahead of repair and a target of
+# 310 ps, gives a repeater to each hop that the previous pass's extraction
+# put under its target and sign-off over the 320 ps limit (run R2:
+# u_part5/bcast_data[155], 330.5 ps).
 RESULTS_ROOT = $(WORK_HOME)/results/asap7/keokuk_fg
 
-define slew_pass
+define eco_pass
 	mkdir -p $(RESULTS_ROOT)/$(2)
 	cp $(1)/6_final.odb $(RESULTS_ROOT)/$(2)/5_route.odb
 	cp $(1)/5_route.sdc $(RESULTS_ROOT)/$(2)/5_route.sdc
 	cp $(1)/scan_chains.txt $(RESULTS_ROOT)/$(2)/scan_chains.txt
-	$(ORFS) FLOW_VARIANT=$(2) run ECO_PRE_REPAIR_TCL=$(PROJECT_ROOT)/flow/keokuk_fg/south_hop_slew.tcl \
-	  NUM_CORES=8 HOP_SLEW_TARGET=310 ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb \
+	$(ORFS) FLOW_VARIANT=$(2) run $(3) NUM_CORES=8 ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS_ROOT)/$(2)/5_4_eco.odb $(RESULTS_ROOT)/$(2)/5_route.odb
 	cp $(RESULTS_ROOT)/$(2)/5_4_eco.sdc $(RESULTS_ROOT)/$(2)/5_route.sdc
@@ -94,6 +96,10 @@ define slew_pass
 	$(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/keokuk_fg/vt_hold.tcl \
 	  RUN_LOG_NAME_STEM=5_5_vt_hold
 	$(ORFS) FLOW_VARIANT=$(2) do-finish do-gds
+endef
+
+define slew_pass
+	$(call eco_pass,$(1),$(2),ECO_PRE_REPAIR_TCL=$(PROJECT_ROOT)/flow/keokuk_fg/south_hop_slew.tcl HOP_SLEW_TARGET=310)
 endef
 
 # The second pass runs on the finished ECO result (variant eco_slew). In run
@@ -116,6 +122,29 @@ $(SLEW_FINAL): $(ECO_FINAL)
 $(SLEW3_FINAL): $(SLEW_FINAL)
 	$(call slew_pass,$(SLEW_RESULTS),$(SLEW3_VARIANT))
 
+# The corridor stage (variant eco_corridor) routes again the bus nets that
+# leave the bus plan's corridors, as scripts/bus_plan.py finds them on the
+# third pass's result, with the column channels and margins closed to them
+# (bus_corridors.tcl, corridor_stage.tcl). In run R6 the plan was broken 30
+# times, on 17 nets. The same pass trims the partitions' clock arrivals at
+# SS (clock_trim.tcl) and repairs against the port budgets again.
+CORRIDOR_VARIANT ?= eco_corridor
+CORRIDOR_RESULTS  = $(RESULTS_ROOT)/$(CORRIDOR_VARIANT)
+CORRIDOR_FINAL    = $(CORRIDOR_RESULTS)/6_final.odb
+CORRIDOR_INPUTS   = $(SLEW3_FINAL) $(PROJECT_ROOT)/scripts/bus_plan.py \
+                    $(PROJECT_ROOT)/flow/keokuk_fg/bus_corridors.tcl $(PROJECT_ROOT)/flow/keokuk_fg/corridor_stage.tcl \
+                    $(PROJECT_ROOT)/flow/keokuk_fg/clock_trim.tcl
+
+$(CORRIDOR_FINAL): $(CORRIDOR_INPUTS)
+	mkdir -p $(CORRIDOR_RESULTS)
+	rm -f $(CORRIDOR_RESULTS)/corridor_nets.txt
+	openroad -python -no_init -no_splash -exit $(PROJECT_ROOT)/scripts/bus_plan.py --no-slack \
+	  --nets-out $(CORRIDOR_RESULTS)/corridor_nets.txt $(SLEW3_FINAL) >$(CORRIDOR_RESULTS)/bus_plan_input.txt || true
+	test -f $(CORRIDOR_RESULTS)/corridor_nets.txt
+	$(call eco_pass,$(SLEW3_RESULTS),$(CORRIDOR_VARIANT),ECO_PRE_REPAIR_TCL=$(PROJECT_ROOT)/flow/keokuk_fg/corridor_stage.tcl \
+	  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_ROOT)/flow/keokuk_fg/bus_corridors.tcl ECO_REPAIR_DESIGN=0 \
+	  CORRIDOR_NETS=$(CORRIDOR_RESULTS)/corridor_nets.txt)
+
 # The last stage swaps the driver of each net still over 318 ps at SS on
 # the extracted wires to its SLVT twin, with no wire changed
 # (slew_flavour.tcl), and writes the GDS again. Its result, in the variant
@@ -124,11 +153,11 @@ FLAVOUR_VARIANT ?= eco_flavour
 FLAVOUR_RESULTS  = $(RESULTS_ROOT)/$(FLAVOUR_VARIANT)
 FLAVOUR_FINAL    = $(FLAVOUR_RESULTS)/6_final.odb
 
-$(FLAVOUR_FINAL): $(SLEW3_FINAL) $(PROJECT_ROOT)/flow/keokuk_fg/slew_flavour.tcl
+$(FLAVOUR_FINAL): $(CORRIDOR_FINAL) $(PROJECT_ROOT)/flow/keokuk_fg/slew_flavour.tcl
 	mkdir -p $(FLAVOUR_RESULTS)
-	cp $(SLEW3_RESULTS)/6_final.odb $(FLAVOUR_RESULTS)/input.odb
-	cp $(SLEW3_RESULTS)/5_route.sdc $(FLAVOUR_RESULTS)/5_route.sdc
-	cp $(SLEW3_RESULTS)/scan_chains.txt $(FLAVOUR_RESULTS)/scan_chains.txt
+	cp $(CORRIDOR_RESULTS)/6_final.odb $(FLAVOUR_RESULTS)/input.odb
+	cp $(CORRIDOR_RESULTS)/5_route.sdc $(FLAVOUR_RESULTS)/5_route.sdc
+	cp $(CORRIDOR_RESULTS)/scan_chains.txt $(FLAVOUR_RESULTS)/scan_chains.txt
 	$(ORFS) FLOW_VARIANT=$(FLAVOUR_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl \
 	  ECO_EXTRACT="$(FLAVOUR_RESULTS)/input.odb $(FLAVOUR_RESULTS)/input.spef" RUN_LOG_NAME_STEM=5_6_extract
 	$(ORFS) FLOW_VARIANT=$(FLAVOUR_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/keokuk_fg/slew_flavour.tcl \
