@@ -225,6 +225,104 @@ foreach instance [concat $partitions top] {
 }
 
 # ----------------------------------------------------------------------------
+# Mean clock arrival at the top's port registers of each bus
+# ----------------------------------------------------------------------------
+
+# The top's registers that launch a bus into the partitions (the fan-in of
+# its partition inputs) or capture it from them (the fan-out of its
+# partition outputs). At SS the eight partitions' means and these three are
+# held within clock_window of one another (Keokuk-FG Specification, section
+# 6.4, after the plan).
+set clock_window 20.0
+set bus_ports {
+  broadcast     in  {bcast_valid bcast_data[*]}
+  partial_force out {psum_valid psum_data[*]}
+  grid_load     in  {load_valid load_addr[*] load_data[*]}
+}
+# The graph is walked from the partition's cells on each port net: back
+# through the top's cells to the register whose clock-to-output edge drives
+# an input, and forward to the register whose setup check reads an output.
+proc edge_roles {vertex direction} {
+  set roles {}
+  set edges [expr {$direction eq "in" ? [$vertex in_edge_iterator] : [$vertex out_edge_iterator]}]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    lappend roles [list [$edge role] [expr {$direction eq "in" ? [[$edge from] pin] : [[$edge to] pin]}]]
+  }
+  $edges finish
+  return $roles
+}
+
+proc port_registers {start_pins direction} {
+  set registers {}
+  set visited {}
+  set pending $start_pins
+  while {[llength $pending]} {
+    set pin [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    set name [get_full_name $pin]
+    if {[dict exists $visited $name]} continue
+    dict set visited $name 1
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq ""} continue
+    foreach entry [edge_roles $vertex [expr {$direction eq "in" ? "in" : "out"}]] {
+      lassign $entry role next
+      set next_name [get_full_name $next]
+      if {[regexp {^u_part\d/} $next_name]} continue
+      set next_vertex [lindex [$next vertices] 0]
+      if {$next_vertex eq ""} continue
+      set next_roles [lmap item [edge_roles $next_vertex in] {lindex $item 0}]
+      if {$direction eq "in" && "Reg Clk to Q" in $next_roles} {
+        dict set registers [get_full_name [get_cells -of_objects $next]] 1
+      } elseif {$direction eq "out" && "setup" in $next_roles} {
+        dict set registers [get_full_name [get_cells -of_objects $next]] 1
+      } else {
+        lappend pending $next
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+set port_means {}
+foreach {bus direction patterns} $bus_ports {
+  set starts {}
+  foreach instance $partitions {
+    foreach pattern $patterns {
+      foreach port [get_pins -quiet $instance/$pattern] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]] {
+          if {[get_property $pin is_hierarchical]} continue
+          if {[get_property $pin direction] eq [expr {$direction eq "in" ? "input" : "output"}]} { lappend starts $pin }
+        }
+      }
+    }
+  }
+  if {![llength $starts]} { fail "$bus: no partition cell on its port nets" }
+  set registers {}
+  foreach name [port_registers $starts $direction] {
+    if {[llength [get_pins -quiet $name/CLK]] == 1} { dict set registers $name 1 }
+  }
+  if {![dict size $registers]} { fail "$bus: no port register of the top found" }
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get $latencies clk] {
+    set name [get_full_name $pin]
+    if {![regexp {^(.*)/CLK$} $name -> cell] || ![dict exists $registers $cell]} continue
+    set sum [expr {$sum + ($ideal_clocks ? 0.0 : [lindex [dict values $corners] 0])}]
+    incr count
+  }
+  if {$count != [dict size $registers]} {
+    fail "$bus: [dict size $registers] port registers of the top, [expr {$count}] with a clock arrival"
+  }
+  dict set port_means $bus [list [sta::time_sta_ui [expr {$sum / $count}]] $count]
+}
+set window_values [lmap instance $partitions {dict get $means $instance}]
+foreach {bus figure} $port_means { lappend window_values [lindex $figure 0] }
+set window_low  [tcl::mathfunc::min {*}$window_values]
+set window_high [tcl::mathfunc::max {*}$window_values]
+set window      [expr {$window_high - $window_low}]
+
+# ----------------------------------------------------------------------------
 # Port arrivals against the budgets
 # ----------------------------------------------------------------------------
 
@@ -390,6 +488,16 @@ foreach instance [concat top $partitions] {
   puts $out [format "  %-8s  %8.1f  (%d registers)" $instance [dict get $means $instance] [dict get $counts $instance]]
 }
 puts $out ""
+puts $out "Mean clock arrival at the top's port registers of each bus (ps)"
+puts $out ""
+dict for {bus figure} $port_means {
+  puts $out [format "  %-14s  %8.1f  (%d registers)" $bus {*}$figure]
+}
+puts $out ""
+puts $out [format "Clock window, partitions and port registers  %.1f ps (%.1f to %.1f ps)%s" \
+             $window $window_low $window_high \
+             [expr {$corner eq "SS" ? [format ", limit %.1f ps at SS" $clock_window] : ", not judged at FF"}]]
+puts $out ""
 puts $out "Bus slack through the partition ports (ps)"
 puts $out ""
 puts $out [format "  %-14s  %9s  %-28s  %9s  %-28s" bus setup "worst port" hold "worst port"]
@@ -448,6 +556,10 @@ foreach row $bus_rows {
   }
 }
 foreach message $errors { puts "ERROR $message"; incr failures }
+if {$corner eq "SS" && !$ideal_clocks && $window > $clock_window} {
+  puts [format "ERROR clock window %.1f ps at SS against %.1f ps (%.1f to %.1f ps)" $window $clock_window $window_low $window_high]
+  incr failures
+}
 if {$worst_setup_all < 0} { puts "ERROR negative setup slack [format %.1f $worst_setup_all] ps"; incr failures }
 if {$worst_hold_all < 0}  { puts "ERROR negative hold slack [format %.1f $worst_hold_all] ps"; incr failures }
 
