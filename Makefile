@@ -85,8 +85,8 @@ partition_checks:
 	  "partition_scan_shift=python3 scripts/scan_shift_sim.py $(PARTITION_VIEWS)/bank_partition.v $(PARTITION_VIEWS)/bank_partition_scan_chains.txt --tie rst_n=1" \
 	  "partition_slvt=openroad -python -no_init -exit scripts/slvt_share.py $(PARTITION_RESULTS)/6_final.odb" \
 	  "partition_floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(PARTITION_RESULTS)/6_final.odb --config flow/bank_partition/config.mk --util-min 55.5 --util-max 57 --scan" \
-	  "partition_wire_density=openroad -python -no_init -exit scripts/wire_density.py $(PARTITION_RESULTS)/3_place.odb --png build/checks/partition_wire_density.png"
-	$(MAKE) stamps_record
+	  "partition_wire_density=openroad -python -no_init -exit scripts/wire_density.py $(PARTITION_RESULTS)/3_place.odb --png build/checks/partition_wire_density.png"; \
+	status=$$?; $(MAKE) stamps_record; exit $$status
 
 # Flat timing of both levels, on the final top's netlist and parasitics
 TOP_FINAL = build/keokuk_fg/final
@@ -103,22 +103,33 @@ top_signoff: stamps_restore
 	$(MAKE) -C flow/keokuk_fg views
 	$(MAKE) top_checks
 
-top_checks:
-	scripts/run_checks.sh \
-	  "top_signoff=$(SIGNOFF) run signoff/keokuk_fg.toml -j $(JOBS) --out build/signoff/keokuk_fg" \
+# The top's sign-off run and the own checks run side by side: the sign-off
+# run (about 40 minutes, most of it DRC) reads none of their results. The
+# input stamps are recorded whatever the checks give, since the build is
+# valid either way (run R6 ended on a failed check and left them unrecorded).
+TOP_OWN_CHECKS = \
 	  "top_flat=$(MAKE) flat" \
 	  "top_bus_plan=openroad -python -no_init -no_splash -exit scripts/bus_plan.py --flat build/flat $(TOP_ECO_RESULTS)/6_final.odb" \
 	  "top_scan_shift=python3 scripts/scan_shift_sim.py $(TOP_FINAL)/keokuk_fg.v $(TOP_FINAL)/keokuk_fg_scan_chains.txt --netlist $(PARTITION_VIEWS)/bank_partition.v $(TOP_SCAN_BLOCKS) --clock clk --clock ring_clk --enable scan_en --enable scan_mode --tie rst_n=1 --tie ring_rst_n=1 --work build/scan_sim/top_final" \
 	  "top_slvt=openroad -python -no_init -exit scripts/slvt_share.py $(TOP_ECO_RESULTS)/6_final.odb" \
 	  "top_floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(TOP_ECO_RESULTS)/6_final.odb --config flow/keokuk_fg/config.mk --scan" \
 	  "top_wire_density=openroad -python -no_init -exit scripts/wire_density.py $(TOP_RESULTS)/3_place.odb --png build/checks/top_wire_density.png"
-	$(MAKE) stamps_record
+
+top_checks:
+	mkdir -p build/logs
+	scripts/run_checks.sh $(TOP_OWN_CHECKS) >build/logs/top_own_checks.log 2>&1 & own=$$!; \
+	scripts/run_checks.sh "top_signoff=$(SIGNOFF) run signoff/keokuk_fg.toml -j $(JOBS) --out build/signoff/keokuk_fg"; \
+	signoff=$$?; wait $$own; checks=$$?; \
+	cat build/logs/top_own_checks.log; \
+	echo "top sign-off: exit $$signoff; top own checks: exit $$checks"; \
+	$(MAKE) stamps_record; \
+	test $$signoff -eq 0 && test $$checks -eq 0
 
 # The partition's checks run while the top is built on its views; the top's
 # checks start once both have ended, since 'levels' reads the partition's
-# report. Each level's views are written once: the views recipes always
-# run, and partition views rewritten during the top's build made the top's
-# next make start again from synthesis.
+# report. The partition's views are written only when their inputs change
+# (flow/bank_partition/Makefile), so a later make does not start the top
+# again from synthesis.
 signoff: stamps_restore
 	$(MAKE) -C flow/bank_partition views
 	mkdir -p build/logs

@@ -9,7 +9,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
 PARTITION_FLOW   = $(PROJECT_ROOT)/flow/bank_partition
 COMMON_FLOW      = $(PROJECT_ROOT)/flow/common
 export WORK_HOME ?= $(PROJECT_ROOT)/build/bank_partition
-export NUM_CORES = 8
+# Threads, pinned, since a run repeats exactly only at a fixed count. At 12
+# the flow from an empty build to sign-off fits in one working session;
+# detailed routing took most of the top's time at 6.
+export NUM_CORES = 12
 
 # ----------------------------------------------------------------------------
 # Synthesis

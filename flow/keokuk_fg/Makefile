@@ -70,8 +70,8 @@ $(ECO_FINAL): $(ECO_INPUTS)
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-finish do-gds
 
 # An ECO pass on a finished result (eco.tcl, then the grid vias, the port
-# net names, the hold flavours and finish) runs at 8 threads, as when it was
-# first run on R2's top. Arguments: the results folder of the input, the
+# net names, the hold flavours and finish) runs at the flow's pinned thread
+# count (8 up to run R8). Arguments: the results folder of the input, the
 # variant of the pass, and its settings for eco.tcl.
 #
 # A slew pass, with the hop script alone ahead of repair and a target of
@@ -85,7 +85,7 @@ define eco_pass
 	cp $(1)/6_final.odb $(RESULTS_ROOT)/$(2)/5_route.odb
 	cp $(1)/5_route.sdc $(RESULTS_ROOT)/$(2)/5_route.sdc
 	cp $(1)/scan_chains.txt $(RESULTS_ROOT)/$(2)/scan_chains.txt
-	$(ORFS) FLOW_VARIANT=$(2) run $(3) NUM_CORES=8 ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb \
+	$(ORFS) FLOW_VARIANT=$(2) run $(3) ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(RESULTS_ROOT)/$(2)/5_4_eco.odb $(RESULTS_ROOT)/$(2)/5_route.odb
 	cp $(RESULTS_ROOT)/$(2)/5_4_eco.sdc $(RESULTS_ROOT)/$(2)/5_route.sdc

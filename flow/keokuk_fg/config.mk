@@ -9,7 +9,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
 TOP_FLOW         = $(PROJECT_ROOT)/flow/keokuk_fg
 COMMON_FLOW      = $(PROJECT_ROOT)/flow/common
 export WORK_HOME ?= $(PROJECT_ROOT)/build/keokuk_fg
-export NUM_CORES = 6
+# Threads, pinned, since a run repeats exactly only at a fixed count. At 12
+# the flow from an empty build to sign-off fits in one working session;
+# detailed routing took most of the top's time at 6.
+export NUM_CORES = 12
 
 # ----------------------------------------------------------------------------
 # Partition views
