@@ -14,13 +14,15 @@
 #
 # Here the two partitions of each column whose means do not both lie in
 # the window that the top's port registers leave are moved into it at SS by
-# flavour swaps alone (L, R and SL twins share a footprint), on the two
-# buffers that clock the column, the two nearest the south partition's pin
-# and the three nearest the north partition's pin. A swap keeps every wire
-# and so the extracted parasitics: an inserted buffer would not, and the
-# estimate then lost the wire that it split (tried on R6's final top: one
-# or two BUFx2 added 6 to 7 ps by the estimate). Of the settings, the one
-# with the least distance outside the window, then the least offset at FF
+# flavour swaps alone (L, R and SL twins have one outline and the same
+# pins), on the two buffers that clock the column, the two nearest the
+# south partition's pin and the three nearest the north partition's pin. A
+# swap leaves the nets as extracted, so the estimate holds; an inserted
+# buffer adds nets that the extraction has not seen, and on R6's final top
+# the smallest, a BUFx2 of RVT ahead of u_part4/clk, took 48 ps at SS, more
+# than the window leaves. eco.tcl still routes a swapped cell's nets again,
+# since the twins' implant layers differ. Of the settings, the one with the
+# least distance outside the window, then the least offset at FF
 # from the top's registers, then the fewest swaps is kept. The figures are
 # the partition clock estimate of partition_clock.tcl on the extracted
 # wires; on R6's final top it read 1.3 to 2.2 ps later than flat timing for

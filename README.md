@@ -109,11 +109,11 @@ global placement with its flow checks, `signoff run --early` at both levels and 
 |---|---|
 | `make check` | the CI checks above |
 | `make cases` | regenerates tests/cases/ from the reference model in model/ |
-| `make partition_place` | partition from RTL through detailed placement (ORFS, 8 threads) |
+| `make partition_place` | partition from RTL through detailed placement (ORFS, 12 threads) |
 | `make top_place` | partition views, then the top through detailed placement |
 | `make function` | bench, coverage and mutants at both levels |
 | `make -C flow/keokuk_fg eco` | timing ECO on the routed top, finished in the variant `eco` |
-| `make -C flow/keokuk_fg eco_slew` | two slew passes on the finished ECO result for the last slow hops (variants `eco_slew` and `eco_slew3`), then SLVT swaps of the drivers still over 318 ps (variant `eco_flavour`, the top that is signed off) |
+| `make -C flow/keokuk_fg eco_slew` | two slew passes on the finished ECO result for the last slow hops (variants `eco_slew` and `eco_slew3`), the corridor stage, which trims the partitions' clock arrivals at SS and routes again the bus nets off the plan's corridors (variant `eco_corridor`), then SLVT swaps of the drivers still over 318 ps (variant `eco_flavour`, the top that is signed off) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make flat` | flat timing of both levels, both modes, SS and FF, against the port budgets |
 | `make signoff` | both levels to GDS with views, `signoff` and the own scripts (outside CI) |
