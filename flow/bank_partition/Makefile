@@ -56,8 +56,14 @@ VIEWS_INPUTS = $(RESULTS)/6_final.odb \
                $(PROJECT_ROOT)/flow/common/write_views.tcl $(PROJECT_ROOT)/flow/common/write_mode_sdc.tcl \
                $(PROJECT_ROOT)/flow/common/scan_trace.tcl
 
+# ORFS writes the GDS again at every make (with a new date in its header),
+# and the top's sign-off check 'levels' wants the partition's GDS to be the
+# one that the partition's own sign-off judged. The GDS view is therefore
+# copied at every make; the top's stages read no date of it. Run R8 copied
+# it only with the other views and failed 'levels'.
 views: final
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) $(VIEWS_LAST)
+	cp $(RESULTS)/6_final.gds $(VIEWS_DIR)/bank_partition.gds
 
 $(VIEWS_LAST): $(VIEWS_INPUTS)
 	mkdir -p $(VIEWS_DIR)
