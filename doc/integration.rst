@@ -30,8 +30,9 @@ View                  ``bank_partition``                     ``keokuk_fg``
 folder                ``build/bank_partition/views/``        ``build/keokuk_fg/final/``
 make target           ``make views``, which runs             ``make views``, which runs
                       ``make -C flow/bank_partition views``  ``make -C flow/keokuk_fg views``
-last written by       run R6, from run R5's partition        run R6, from its last ECO stage
-                      database (a repeat of run P05)         (``eco_flavour``)
+last written by       run R6, from run R5's partition        run R8, from its last ECO stage
+                      database (a repeat of run P05); R8     (``eco_flavour``)
+                      copied the GDS again
 GDS                   ``bank_partition.gds``                 ``keokuk_fg.gds``
 LEF abstract          ``bank_partition.lef``                 ``keokuk_fg.lef``
 Liberty, SS           ``bank_partition_slow.lib``            ``keokuk_fg_slow.lib``
@@ -106,7 +107,7 @@ allows 30 ps of uncertainty for setup and 10 ps for hold, which must cover the j
 the chip's clocks at these pins. On-chip variation is 5% on cells and nets.
 
 The Liberty insertion delays below are those of run R3, a clean rebuild whose top views come from its
-second ECO pass; the rows from flat timing are those of run R6. Liberty figures are those of the rising edge, on which every register is clocked. The
+second ECO pass; the rows from flat timing are those of run R8. Liberty figures are those of the rising edge, on which every register is clocked. The
 partition rows give the delay from the partition's ``clk`` pin to its own registers; the clock
 arrival table rows come from run R4's partition views, written from the same partition database.
 
@@ -119,8 +120,9 @@ Figure (ps)                                 SS               TT       FF        
                                                                                        estimate
 ``ring_clk``, ``max_clock_tree_path``       58.6             44.1     35.8             top Liberty, run R3
 ``ring_clk``, ``min_clock_tree_path``       53.2             40.0     32.4             top Liberty, run R3
-``clk``, mean at the top's registers        610.0            not run  364.5            flat timing, run R6
-``clk``, mean at partition registers        581.1 to 604.0   not run  361.5 to 387.0   flat timing, run R6
+``clk``, mean at the top's registers        609.7            not run  364.3            flat timing, run R8
+``clk``, mean at partition registers        593.2 to 609.2   not run  360.1 to 391.2   flat timing, run R8
+``clk``, mean at the top's port registers   598.2 to 611.5   not run  not run          flat timing, run R8
 partition, ``max_clock_tree_path``          168.9            129.0    106.5            partition Liberty, run R3
 partition, ``min_clock_tree_path``          131.9            96.1     75.8             partition Liberty, run R3
 partition, registers' mean, 0 ps at clk     156.2            118.7    97.3             clock arrival table, R4
@@ -141,9 +143,16 @@ to 643.1 ps, top 646.2 ps). In run R6 the routed branch came out 20.4 to 90.2 ps
 registers at SS by the ECO's estimate; the balance, judged on the larger of the SS and FF offsets
 (commit a238e0c), left them at -21.7 to -1.7 ps at SS and +1.5 to +26.0 ps at FF. Flat timing of
 R6 puts the partitions' mean arrivals within 22.9 ps of each other at SS (581.1 to 604.0 ps, 6.0 to
-28.9 ps before the top's 610.0 ps) and within 25.5 ps at FF (361.5 to 387.0 ps, top 364.5 ps).
-The south row's branch down over the north row is mostly wire, which keeps its delay at FF while
-buffers halve theirs, so no choice of whole buffers holds both corners within 20 ps.
+28.9 ps before the top's 610.0 ps) and within 25.5 ps at FF (361.5 to 387.0 ps, top 364.5 ps);
+with the top's port registers of each bus (598.5 to 611.8 ps) the window at SS was 30.6 ps. The
+south row's branch down over the north row is mostly wire, which keeps its delay at FF while
+buffers halve theirs, so no choice of whole buffers holds both corners within 20 ps. From commit
+7676526 a last ECO pass, the corridor stage, trims the partitions at SS alone into the window that
+the port registers leave, by flavour swaps on the buffers of each column's branch, and repairs
+the port budgets again. In run R8 it made 12 swaps, and flat timing puts the partitions within
+16.0 ps of each other at SS (593.2 to 609.2 ps) and the window with the port registers (broadcast
+598.2, partial force 611.5, grid load 603.7 ps) at 18.3 ps, against 20 ps. At FF the partitions
+spread over 31.1 ps (360.1 to 391.2 ps, top 364.3 ps), and every early budget holds (section 8).
 
 3.2 Resets
 ----------
@@ -277,21 +286,21 @@ x = 68.27 um.
 
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | Ports            | Driver or load    | Pins (north     | Mode      | Delay | Hold | Met in flat timing,   |
-|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run R6 (margin,       |
+|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run R8 (margin,       |
 |                  |                   | in um)          |           |       |      | late / early, ps)     |
 +==================+===================+=================+===========+=======+======+=======================+
-| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | yes, +30.2 / +24.5    |
+| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | yes, +41.4 / +23.9    |
 | ``bcast_valid``, |                   |                 +-----------+-------+------+-----------------------+
-| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,901.2 / +24.5 |
+| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,912.4 / +23.9 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | yes, +3.4 / +23.6     |
+| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | yes, +13.6 / +24.8    |
 | ``load_valid``,  |                   | and 68.65 to    +-----------+-------+------+-----------------------+
-| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | yes, +1,874.4 / +23.6 |
+| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | yes, +1,884.6 / +24.8 |
 | ``load_data``    |                   |                 |           |       |      |                       |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | yes, +103.8 / +58.4   |
+| ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | yes, +110.9 / +59.5   |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,974.8 / +58.4 |
+|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,981.9 / +59.5 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | ``part_id``      | BUFx4_ASAP7_75t_R | 18.59 to 19.40  | ``func``  | 629   | 20   | constant, tied at     |
 |                  |                   |                 |           |       |      | the top               |
@@ -306,19 +315,19 @@ x = 68.27 um.
 | ``scan_in``      | BUFx4_ASAP7_75t_R | 16.91 to 17.34  | ``func``  | 629   | 20   | not judged in         |
 |                  |                   |                 |           |       |      | ``func``              |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +25.3 / +26.3    |
+|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +25.4 / +23.9    |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +87.2 / +10.4    |
+| Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +86.4 / +10.0    |
 | ``psum_valid``,  |                   |                 +-----------+-------+------+-----------------------+
-| ``psum_data``    |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,273.2 / +10.4 |
+| ``psum_data``    |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,272.4 / +10.0 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | ``scan_out``     | 10 fF             | 17.48 to 17.92  | ``func``  | 629   | 0    | not judged in         |
 |                  |                   |                 |           |       |      | ``func``              |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,232.4 / +20.9 |
+|                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,232.7 / +20.6 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 
-The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run R6 after
+The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run R8 after
 its last ECO stage, at SS and FF in both modes. Each partition copy carries
 the partition's extracted parasitics. In every row the worst late margin lies at SS and the worst
 early margin at FF, and those are the figures given. The column is replaced with the figures of each
@@ -334,10 +343,11 @@ gives the scan ports no budget in ``func``, and flat timing does not judge them 
 partition's constraints still hold them to the functional budget. The row bits ``load_addr[4]``,
 ``[8]`` and ``[9]`` are read by no cell of the partition, because the top decodes them.
 
-In run R6 every budget is met. The tightest is the grid-load late budget, 3.4 ps at
-``u_part4/load_data[236]``, and the partitions' registers are clocked 6.0 to 28.9 ps before the
-top's at SS (section 3.1). The worst setup of the whole flat design is +5.7 ps at SS in ``func``,
-and the worst hold +21.3 ps at SS and +12.9 ps at FF. The worst slack of each bus through the
+In run R8 every budget is met. The tightest are the grid-load late budget, 13.6 ps at
+``u_part4/load_data[236]`` (R6: 3.4 ps), and the partial-force early budget, 10.0 ps at FF at
+``u_part5/psum_data[92]``; the partitions' registers are clocked 0.5 to 16.5 ps before the top's
+at SS (section 3.1). The worst setup of the whole flat design is +7.8 ps at SS in ``func``, and the
+worst hold +28.1 ps at SS and +12.8 ps at FF. The worst slack of each bus through the
 partition ports is given in the Keokuk-FG Specification, section 7. Up to run R5 the top timed a
 partition input only against the partition's Liberty view, whose setup check holds the partition's
 short path from pin to register, and flat timing of R5 found ``u_part4/load_valid`` 67.2 ps past
@@ -346,7 +356,8 @@ these budgets as well (``flow/keokuk_fg/port_budgets.tcl``): each partition inpu
 at its late budget at SS and a min delay at its early budget at FF, less 5 ps, for that repair
 alone. In R6 the repair found 7 inputs under that margin (worst ``u_part4/load_valid``, 57.4 ps
 past its budget), resized 61 cells, and left every input at least 15.6 ps inside it by its own
-estimate.
+estimate. The corridor stage (commit 7676526) sets the same delays again after its clock trim:
+in R8 no input was under the margin (worst late +16.4 ps, worst early +22.5 ps by its estimate).
 
 The partition's constraints, ``constraints/bank_partition.func.sdc`` and
 ``constraints/bank_partition.shift.sdc``, are the machine-readable form of these budgets. They are
@@ -434,23 +445,27 @@ die (section 9).
 11 Open items
 =============
 
-The design is not signed off. In run R6, ``make signoff`` of commit edc3fcf, both levels give
-SIGNOFF PASS: the partition with 29 checks, also under the release bars, and the top with 30
-checks on a second whole run after ``runs/signoff.csv`` was renewed from R6 (its first run failed
-only ``record``, on a wire length 2.5% shorter than the figure recorded from run R3). Flat timing
-passes in both modes at SS and FF with every port budget met, and scan shift, SLVT, floorplan and
-wire density pass. Each open item stands in ``signoff/pending`` and is listed below with its
-latest figure (``runs/r6_port_budgets.rst``).
+The design is not signed off. In run R8, ``make signoff`` of commit 7676526 on a copy of run R6's
+build, both levels give SIGNOFF PASS: the partition with 29 checks, and the top with 30 checks on
+a second whole run after the partition's GDS view was copied again (its first run failed
+``levels`` and ``record`` for that reason; fixed in commit 9f54267). Flat timing passes in both
+modes at SS and FF with every port budget met and the clock window at SS within 20 ps (18.3 ps),
+and scan shift, SLVT, floorplan and wire density pass. Each open item stands in
+``signoff/pending`` and is listed below with its latest figure
+(``runs/r8_corridor_clock_trim.rst``).
 
 =====================  ==========================================================  ======
 Item                   Figure                                                      Run
 =====================  ==========================================================  ======
-bus plan               30 breaches of the routed-bus check with every station in   R6
-                       its place (R5 541, R3 1,674): 21 east-west runs in the row
-                       channel outside the column spans, on south-row hops that
-                       came down M7 over the column to the west of their
-                       partition, and 9 just below the strip's edge over a column
-                       channel
-partitions' clock      mean arrivals within 22.9 ps of each other at SS against    R6
-spread                 the 20 ps target (section 3.1), 25.5 ps at FF
+bus plan               29 breaches of the routed-bus check with every station in   R8
+                       its place (R6 30, R5 541, R3 1,674), on south-row hops
+                       that come down M7 over the column to the west of their
+                       pin and cross a column channel in the row channel, and on
+                       strip wires just below the strip's edge over a column
+                       channel; three attempts to keep them in the corridors
+                       failed
 =====================  ==========================================================  ======
+
+The partitions' mean clock arrivals spread over 31.1 ps at FF (section 3.1); no target limits
+that, and every early budget holds. No ``make signoff`` from an empty ``build/`` has run to its
+end since run R1.

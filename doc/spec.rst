@@ -626,6 +626,19 @@ FF, a window of about 51 ps. That is more than 20 ps, so the partitions' mean ar
 within 20 ps of each other at SS, the figure that the plan gave. The window rests on the top's
 paths of one run, and flat timing judges every input against its budget in every run.
 
+The same 20 ps hold at SS for the top's port registers of each bus: the registers that launch the
+broadcast and the grid load into the partitions and those that capture the partial forces. Flat
+timing (``scripts/flat_timing.tcl``) finds them by the timing graph from the partition's cells on
+the port nets and fails at SS if the eight partitions' means and the three buses' means spread over
+more than 20 ps. In run R6 they spread over 30.6 ps: partitions 581.1 to 604.0 ps, port registers
+598.5 (broadcast), 611.8 (partial force) and 604.0 ps (grid load). The corridor stage of the top
+(``flow/keokuk_fg/clock_trim.tcl``) moves each partition whose mean lies outside the window that
+the port registers leave into it, by flavour swaps on the buffers of its column's branch, and the
+port budgets are repaired again after it. In run R8 the window was 18.3 ps (partitions 593.2 to
+609.2 ps, port registers 598.2, 611.5 and 603.7 ps). At FF the partitions then spread over 31.1 ps:
+the south row's branch is mostly wire, which keeps its delay at FF while buffers lose about half of
+theirs, so a trim that holds SS spreads FF, and the early budgets, all met in R8, bear it.
+
 6.5 Wire-density estimate
 -------------------------
 
@@ -674,8 +687,9 @@ grid load             north pins at the middle, along the strip on M4     pin re
 
 The routed top must follow this plan, and ``scripts/bus_plan.py`` checks it on the routed
 database. Its figures are given below. Those marked as routed come from the final routed top of
-run R6 (``scripts/bus_slew.tcl`` on its final database with its SS parasitics), and the slacks
-from flat timing of the same run.
+run R6 (``scripts/bus_slew.tcl`` on its final database with its SS parasitics). Run R8 took R6's
+routed top and routed 17 bus nets again, on the same paths, so the layer shares and spacings of
+R6 stand for it; the slacks are from flat timing of R8.
 
 7.1 Stations
 ------------
@@ -765,15 +779,15 @@ the north partition of the same column, which the abstract leaves to the top (se
 
 The worst slack of each bus through the partition ports is given below, from flat timing across
 both levels with extracted parasitics (``scripts/flat_timing.sh``), setup at SS and hold at FF, in
-each mode. The figures are those of run R6.
+each mode. The figures are those of run R8 (R6 in brackets, func).
 
-====================  ==========================  ==========================
-Bus                   func, setup SS / hold FF    shift, setup SS / hold FF
-====================  ==========================  ==========================
-weight broadcast      +144.4 / +39.6 ps           +4,201.4 / +39.6 ps
-partial-force return  +412.2 / +15.8 ps           +4,469.2 / +15.8 ps
-grid load             +100.8 / +52.4 ps           +4,157.8 / +52.4 ps
-====================  ==========================  ==========================
+====================  ===================================  ==========================
+Bus                   func, setup SS / hold FF             shift, setup SS / hold FF
+====================  ===================================  ==========================
+weight broadcast      +155.0 / +40.9 ps (+144.4 / +39.6)   +4,212.0 / +40.9 ps
+partial-force return  +400.3 / +15.8 ps (+412.2 / +15.8)   +4,457.3 / +15.8 ps
+grid load             +110.2 / +53.8 ps (+100.8 / +52.4)   +4,167.2 / +53.8 ps
+====================  ===================================  ==========================
 
 8 Power
 =======
@@ -843,15 +857,16 @@ partition SLVT cells       22.0%                         same placement
 channels                   8.64 um and 8.10 um           top floorplan as configured
 partition utilization      55.2% placed, 56.3% routed    run T05 (repeats P04), floorplan check
 partition sign-off         SIGNOFF PASS, 29 checks       run P05 at commit de3f3bc (repeats P04)
-top setup at SS            +10.9 ps                      run T11, whole sign-off run after the ECO (-0.9 ps
-                                                         routed before it)
-top hold                   -7.6 ps at FF on 13 paths     same run (open)
+top setup at SS            +12.3 ps                      run R8, whole sign-off run after the ECO passes
+top hold                   +14.9 ps at FF                same run
 top IR drop                1.78% VDD, 1.46% VSS          same run
-top slew                   49 pins over 320 ps at SS     same run (open)
-top port skew              73 of 476 registers over      same run (open)
-SLVT cells                 21.2% partition, 19.9% top    runs P04 and T11, project script
-flat timing                setup +7.8 ps, hold -30.3 ps  run T11, ``scripts/flat_timing.sh`` (open)
-partitions' mean clocks    within 18.1 ps at SS          run T11, flat timing
+top slew                   0 pins over 320 ps            same run (worst 304.0 ps at SS)
+top port skew              34.2 ps                       same run
+SLVT cells                 21.2% partition, 19.5% top    runs P04 and R8, project script
+flat timing                setup +7.8 ps, hold +12.8 ps  run R8, ``scripts/flat_timing.sh``, every port
+                                                         budget met
+clock window at SS         18.3 ps (limit 20 ps)         run R8, flat timing of commit 3cfe22e
+routed buses               29 breaches                   run R8, ``scripts/bus_plan.py`` (open)
 =========================  ============================  =====================================================
 
 At RTL freeze the partition's routed utilization is 56.3% (section 2.1). The top is routed and

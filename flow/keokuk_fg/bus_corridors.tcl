@@ -17,10 +17,17 @@
 # with every other wire in place. For them M2, M4 and M6 are closed over
 # each column channel and margin, from the south row's north edge to one
 # gcell above the strip's edge, widened by the same reach as the channels'
-# M3, M5 and M7 (closed there already). A wire to a south partition then
-# crosses from column to column in the strip alone. Nets that are not
-# rerouted keep their wires, so the closure does not move the clock or any
-# other net.
+# M3, M5 and M7 (closed there already). Nets that are not rerouted keep
+# their wires, so the closure does not move the clock or any other net.
+#
+# It does not hold: in run R8 the 17 nets that broke the plan were routed
+# again on the same paths (29 breaches against R6's 30). Obstructing the
+# same areas for the detailed router as well, in two trials on R8's result,
+# left 35 unresolved shorts at the row channel's cells (M2 to M6), or
+# routed the hops through the crossing on M2 and around the partition
+# corners (M4 to M6 in the row channel: 59 breaches). Each such hop comes
+# down M7 over the column to the west of its pin, which this stage does not
+# change. The bus plan stays open (signoff/pending).
 
 source [file join $::env(PROJECT_ROOT) flow keokuk_fg global_route_layers.tcl]
 
