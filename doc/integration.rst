@@ -30,9 +30,9 @@ View                  ``bank_partition``                     ``keokuk_fg``
 folder                ``build/bank_partition/views/``        ``build/keokuk_fg/final/``
 make target           ``make views``, which runs             ``make views``, which runs
                       ``make -C flow/bank_partition views``  ``make -C flow/keokuk_fg views``
-last written by       run R6, from run R5's partition        run R8, from its last ECO stage
-                      database (a repeat of run P05); R8     (``eco_flavour``)
-                      copied the GDS again
+last written by       run R10 (Release 1.1), from RTL, a     run R10, from its last ECO stage
+                      repeat of run P05                      (``eco_flavour``), the same
+                                                             database as run R8
 GDS                   ``bank_partition.gds``                 ``keokuk_fg.gds``
 LEF abstract          ``bank_partition.lef``                 ``keokuk_fg.lef``
 Liberty, SS           ``bank_partition_slow.lib``            ``keokuk_fg_slow.lib``
@@ -445,19 +445,18 @@ die (section 9).
 11 Open items
 =============
 
-The design is not signed off. In run R8, ``make signoff`` of commit 7676526 on a copy of run R6's
-build, both levels give SIGNOFF PASS: the partition with 29 checks, and the top with 30 checks on
-a second whole run after the partition's GDS view was copied again (its first run failed
-``levels`` and ``record`` for that reason; fixed in commit 9f54267). Flat timing passes in both
+The design is not signed off. In run R10, ``make signoff`` of commit 55ef561 (Release 1.1) from an
+empty build, both levels give SIGNOFF PASS, the partition with 29 checks and the top with 30, and
+every database of the top is the same as run R8's. Flat timing passes in both
 modes at SS and FF with every port budget met and the clock window at SS within 20 ps (18.3 ps),
 and scan shift, SLVT, floorplan and wire density pass. Each open item stands in
 ``signoff/pending`` and is listed below with its latest figure
-(``runs/r8_corridor_clock_trim.rst``).
+(``runs/r10_release_1_1.rst``).
 
 =====================  ==========================================================  ======
 Item                   Figure                                                      Run
 =====================  ==========================================================  ======
-bus plan               29 breaches of the routed-bus check with every station in   R8
+bus plan               29 breaches of the routed-bus check with every station in   R10
                        its place (R6 30, R5 541, R3 1,674), on south-row hops
                        that come down M7 over the column to the west of their
                        pin and cross a column channel in the row channel, and on
@@ -467,5 +466,4 @@ bus plan               29 breaches of the routed-bus check with every station in
 =====================  ==========================================================  ======
 
 The partitions' mean clock arrivals spread over 31.1 ps at FF (section 3.1); no target limits
-that, and every early budget holds. No ``make signoff`` from an empty ``build/`` has run to its
-end since run R1.
+that, and every early budget holds.

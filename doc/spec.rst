@@ -857,16 +857,16 @@ partition SLVT cells       22.0%                         same placement
 channels                   8.64 um and 8.10 um           top floorplan as configured
 partition utilization      55.2% placed, 56.3% routed    run T05 (repeats P04), floorplan check
 partition sign-off         SIGNOFF PASS, 29 checks       run P05 at commit de3f3bc (repeats P04)
-top setup at SS            +12.3 ps                      run R8, whole sign-off run after the ECO passes
+top setup at SS            +12.3 ps                      runs R8 and R10 (same database), sign-off run
 top hold                   +14.9 ps at FF                same run
 top IR drop                1.78% VDD, 1.46% VSS          same run
 top slew                   0 pins over 320 ps            same run (worst 304.0 ps at SS)
 top port skew              34.2 ps                       same run
-SLVT cells                 21.2% partition, 19.5% top    runs P04 and R8, project script
-flat timing                setup +7.8 ps, hold +12.8 ps  run R8, ``scripts/flat_timing.sh``, every port
+SLVT cells                 21.2% partition, 19.5% top    runs P04, R8 and R10, project script
+flat timing                setup +7.8 ps, hold +12.8 ps  runs R8 and R10, ``scripts/flat_timing.sh``, every
                                                          budget met
-clock window at SS         18.3 ps (limit 20 ps)         run R8, flat timing of commit 3cfe22e
-routed buses               29 breaches                   run R8, ``scripts/bus_plan.py`` (open)
+clock window at SS         18.3 ps (limit 20 ps)         run R10 (R8 by commit 3cfe22e's script), flat timing
+routed buses               29 breaches                   runs R8 and R10, ``scripts/bus_plan.py`` (open)
 =========================  ============================  =====================================================
 
 At RTL freeze the partition's routed utilization is 56.3% (section 2.1). The top is routed and

@@ -9,65 +9,61 @@ scaling, grid-load distribution and a register ring in a strip along its north e
 copies (`u_part0` to `u_part7`) of one hardened partition, `bank_partition`, which holds eight SRAM
 banks, the crossbar and two multiply lanes.
 
-![Routed keokuk_fg without its power layers, run R8](runs/pictures/keokuk_fg_routed_small.png)
+![Routed keokuk_fg without its power layers, run R10](runs/pictures/keokuk_fg_routed_small.png)
 
-Release 1.0 is commit eee4feb, built from RTL by `make signoff` in a clean clone (run R1,
-`runs/r1_release_1_0.rst`). **The design is not signed off**: the project's routed-bus check fails,
-as listed below. The latest full run is R8 (`runs/r8_corridor_clock_trim.rst`), `make signoff` of
-commit 7676526 in a fresh clone whose `build/` was a copy of run R6's; the partition and the top's
-stages up to the third slew pass were R6's, and the new corridor stage, the flavour stage, the
-views and every check ran. Both levels give SIGNOFF PASS: the partition with 29 checks, and the top
-with 30 checks on a second whole run (its first failed `levels` and `record` because the
-partition's GDS view had not been copied again; fixed in commit 9f54267). Flat timing passes in
-both modes at SS and FF with every port budget met, and the partitions' mean clock arrivals and the
-top's port registers now lie within 18.3 ps at SS (R6: 30.6 ps). Scan shift, SLVT, floorplan and
-wire density pass. The routed buses break the plan 29 times (R6: 30). No `make signoff` from an
-empty `build/` has run to its end since R1: run R9, from an empty build at 12 threads (commit
-661c012), was stopped in the top's first ECO pass, with its routed top identical to R6's.
+Release 1.1 is the commit that adds run R10's record. Its design, flow, constraint and check files
+are those of commit 55ef561, on which run R10 (`runs/r10_release_1_1.rst`) ran `make signoff` in a
+fresh clone with an empty `build/`, from RTL to both levels' sign-off, in 4 hours 32 minutes at 12
+threads and without a step by hand. Every database of the top came out the same as in runs R6 and
+R8. **The design is not signed off**: the project's routed-bus check fails with 29 breaches, as
+listed below. Both levels give SIGNOFF PASS, the partition with 29 checks and the top with 30. Flat
+timing passes in both modes at SS and FF with every port budget met, and the partitions' mean clock
+arrivals and the top's port registers lie within 18.3 ps at SS. Scan shift, SLVT, floorplan and
+wire density pass. Release 1.0 (commit eee4feb, run R1) did not run to its end as written.
 
 ## Targets and results
 
-The table below gives each target of the specification against the measured result of run R8
-(commit 7676526) unless another run is named. Run records are in `runs/` (`runs/runs.rst` holds the
-table of runs). Figures that rest on the partition abstract or the SRAM's typical-only model are
-estimates.
+The table below gives each target of the specification against the measured result of run R10
+(commit 55ef561, Release 1.1) unless another run is named. Run records are in `runs/`
+(`runs/runs.rst` holds the table of runs). Figures that rest on the partition abstract or the
+SRAM's typical-only model are estimates.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +12.3 ps; flat across both levels +7.8 ps | R8, 7676526 |
-| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +14.9 ps (FF); flat +28.1 ps (SS), +12.8 ps (FF) | R8 |
-| Throughput | 4 cycles an atom or fewer | 4 cycles | R8, bench `workload` |
-| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | R8, bench `workload` |
-| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | R8 (R5's partition) |
-| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | R8 |
-| Partition utilization | 56% at RTL freeze | 56.3% routed | R8 |
-| SLVT share | 25% or less a level | partition 21.2%; top 19.5% | R8 |
-| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | R8 |
-| DRC, LVS | clean | both levels 0, LVS clean | R8 |
-| Slew | 320 ps data, 60 ps clock pins at TT | both levels 0 data pins over (top worst 304.0 ps); top clock pins 51.4 ps | R8 |
-| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 34.2 ps | R8 |
-| Clock window: partitions' and the top's port registers' mean arrivals | within 20 ps at SS | 18.3 ps (593.2 to 611.5 ps); partitions alone 16.0 ps; 34.5 ps at FF, not a target | R8, flat timing of 3cfe22e on R8's views |
-| Port budgets | 629 ps late, 20 ps early, both modes | met; tightest grid load late +13.6 ps (SS), partial force early +10.0 ps (FF) | R8, flat timing |
-| Routed buses | the bus plan | **missed**: 29 breaches (R6 30) | R8, `scripts/bus_plan.py` |
+| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +12.3 ps; flat across both levels +7.8 ps | R10, 55ef561 |
+| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +14.9 ps (FF); flat +28.1 ps (SS), +12.8 ps (FF) | R10 |
+| Throughput | 4 cycles an atom or fewer | 4 cycles | R10, bench `workload` |
+| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | R10, bench `workload` |
+| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | R10 |
+| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | R10 |
+| Partition utilization | 56% at RTL freeze | 56.3% routed | R10 |
+| SLVT share | 25% or less a level | partition 21.2%; top 19.5% | R10 |
+| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | R10 |
+| DRC, LVS | clean | both levels 0, LVS clean | R10 |
+| Slew | 320 ps data, 60 ps clock pins at TT | both levels 0 data pins over (top worst 304.0 ps); top clock pins 51.4 ps | R10 |
+| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 34.2 ps | R10 |
+| Clock window: partitions' and the top's port registers' mean arrivals | within 20 ps at SS | 18.3 ps (593.2 to 611.5 ps); partitions alone 16.0 ps; 34.5 ps at FF, not a target | R10, flat timing |
+| Port budgets | 629 ps late, 20 ps early, both modes | met; tightest grid load late +13.6 ps (SS), partial force early +10.0 ps (FF) | R10, flat timing |
+| Routed buses | the bus plan | **missed**: 29 breaches (R6 30) | R10, `scripts/bus_plan.py` |
 | Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | floorplan check, R2 |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches | R8 |
-| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | R3 |
-| Scan | chains flushed at both levels | partition 4 chains, top 39 chains pass | R8 |
-| Power, workload at TT | -- | top 299.8 mW, partition 33.8 mW | R8 |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches | R10 |
+| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | R3; R10 gives the same shares (top 93.3% and 95%, partition 100% and 95%) |
+| Scan | chains flushed at both levels | partition 4 chains, top 39 chains pass | R10 |
+| Power, workload at TT | -- | top 299.8 mW, partition 33.8 mW | R10 |
 
 ## Closed and open
 
 Closed: the specification, its reviews and the final-station change with its review, the
 reference model, the RTL of both levels, the bench with its throughput and latency figures, the
-constraints of both modes, both levels from RTL to GDS with `make signoff` and SIGNOFF PASS (run
-R8, on R6's build; the top on a second whole run, see below), flat timing of both levels in both
-modes at SS and FF with every port budget met, the clock window of the partitions and the top's
-port registers at SS (18.3 ps against 20 ps, run R8, judged by flat timing from commit 3cfe22e),
+constraints of both modes, both levels from RTL to GDS with one `make signoff` from an empty build
+and SIGNOFF PASS at both levels (run R10), flat timing of both levels in both modes at SS and FF
+with every port budget met, the clock window of the partitions and the top's port registers at SS
+(18.3 ps against 20 ps, run R10),
 the register map (`doc/interface.rst`), the integration notes with the port budgets of both modes
 (`doc/integration.rst`), the repeater derivation (`doc/repeaters.rst`), and the hand-off views
 (`make views`).
 
-Open, each with its figure from run R8:
+Open, each with its figure from run R10:
 
 - Routed buses (row `bus_plan` of `signoff/pending`): 29 breaches of the plan (R6 30, R5 541, R3
   1,674), every station in its place. They lie on south-row hops that come down M7 over the column
@@ -75,20 +71,18 @@ Open, each with its figure from run R8:
   below the strip's edge over a column channel. Three attempts have failed: closing the row
   channel's crossings at global route (trial run R7, overflow), routing those nets again with the
   channels closed to the global router (the corridor stage in R8, same paths), and obstructing the
-  channels for the detailed router too (two trials on R8's result). What draws these hops to the
-  western column was not found.
-- The top's first sign-off run in R8 failed `levels` and `record`: the partition's GDS view was not
-  copied again after ORFS merged the partition's GDS anew (fixed in commit 9f54267). A second whole
-  run on the same build, with the view copied, gives SIGNOFF PASS with 30 checks.
-- No `make signoff` from an empty `build/` has run to its end since run R1. At 6 threads the flow
-  took about 6.5 hours from an empty build, more than a working session; commit 661c012 runs both
-  levels at 12 threads, which in run R9 gave the same partition and the same routed top as before,
-  and R9 was stopped in the top's first ECO pass.
+  channels for the detailed router too (two trials on R8's result). A probe of the global route
+  after R10 found why the second attempt changed nothing: the incremental global route keeps a
+  net's old guides while they still cover its pins. With the last repeaters of the 11 offending hops
+  raised 22 um in the strip, the hops were routed afresh and 5 of them came straight down their
+  column, while 6 still crossed a column channel in the row channel, where the row channel's M4 is
+  crowded east of the channel. A full global route with the crossings closed and the repeaters
+  raised is the attempt that these figures support (`runs/r10_release_1_1.rst`).
 - The partitions' clock arrivals spread over 31.1 ps at FF (34.5 ps with the top's port registers),
   which no target limits; every early budget holds.
 - The register ring's clear can cross a ring reset badly (weakness W1 of `doc/design_review.rst`,
-  section 3), which is not fixed. Weakness W2, where the reference model cleared `ERR_TAG`, is fixed
-  at commit 5012daa, after the release, and covered by the `ring_regs` test.
+  section 3), which is not fixed in Release 1.1. Weakness W2, where the reference model cleared
+  `ERR_TAG`, is fixed at commit 5012daa and covered by the `ring_regs` test.
 
 ## RTL freeze
 
