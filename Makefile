@@ -13,7 +13,7 @@ TOP_RESULTS       = build/keokuk_fg/results/asap7/keokuk_fg/base
 TOP_ECO_RESULTS   = build/keokuk_fg/results/asap7/keokuk_fg/eco_flavour
 EARLY_VIEWS       = $(ROOT)/build/bank_partition/early_views
 
-.PHONY: check cases fourstate function partition_place top_synth top_place \
+.PHONY: check cases fourstate cdc function partition_place top_synth top_place \
         early views partition_signoff partition_checks top_signoff top_checks flat signoff stamps_restore stamps_record clean
 
 # ----------------------------------------------------------------------------
@@ -27,6 +27,7 @@ check: stamps_restore
 	  "top_function=$(SIGNOFF) run signoff/keokuk_fg.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/ci/keokuk_fg" \
 	  "partition_function=$(SIGNOFF) run signoff/bank_partition.toml --only lock,design,bench,mutants -j $(JOBS) --out build/ci/bank_partition" \
 	  "fourstate=tests/fourstate/run.sh" \
+	  "cdc=tests/cdc/run.sh" \
 	  "partition_gp=$(MAKE) -C flow/bank_partition gp_checks" \
 	  "partition_early=$(SIGNOFF) run signoff/bank_partition.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/ci/bank_partition.early" \
 	  "floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(PARTITION_RESULTS)/3_3_place_gp.odb --config flow/bank_partition/config.mk --util-min 50 --util-max 62 --scan" \
@@ -44,6 +45,9 @@ cases:
 
 fourstate:
 	tests/fourstate/run.sh
+
+cdc:
+	tests/cdc/run.sh
 
 function:
 	$(SIGNOFF) run signoff/keokuk_fg.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/function/keokuk_fg

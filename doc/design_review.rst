@@ -216,20 +216,20 @@ budgets of the two new stages, and the 33-bit range of the tree.
 
 The following were found by working cases through the RTL and the reference model while the
 register map was completed, W1 also in a simulation harness that is not part of the repository.
-W2 is fixed in the reference model and covered by a test. W1 is not fixed, and no test of the
-repository covers it.
+W2 is fixed in the reference model after Release 1.0 and W1 in the RTL after Release 1.1, and each
+is covered by a test. The fix of W1 has not yet been through layout.
 
 ====  =========  ==============================================  ======================================  ================================
 No.   Severity   Failing case                                    Fix                                     Covered by
 ====  =========  ==============================================  ======================================  ================================
-W1    moderate   A clear is written to ``ERR_CLEAR``, a core     None yet. The clear flag must be held   No test. In the harness the
-                 reset makes its request wait for the hold-off,  until the handshake has completed, or   flag fell 0.132 ns before a
-                 and ``ring_rst_n`` falls within one ``clk``     be synchronized with the request.       serving edge. The harness does
-                 period before the serving edge. The ``clk``                                             not model metastability.
-                 side still sees the synchronized request and
-                 samples ``request_clear`` while it falls, so
-                 ``ERR_COUNT``, ``STATUS[1]`` and ``ERR_TAG``
-                 can each take a different clear.
+W1    moderate   A clear is written to ``ERR_CLEAR``, a core     The clear flag has a two-flop           ``tests/cdc/run.sh``, with
+                 reset makes its request wait for the hold-off,  synchronizer of its own on the ``clk``  synchronizers that resolve a
+                 and ``ring_rst_n`` falls within one ``clk``     side, and a request is served one edge  late change at random and the
+                 period before the serving edge. The ``clk``     after its synchronized level is first   status registers as gates.
+                 side still sees the synchronized request and    seen, so the flag raised with it has    Before the fix, 24 of 141 trials
+                 samples ``request_clear`` while it falls, so    come through by then. The clear then    in the window read unknown bits.
+                 ``ERR_COUNT``, ``STATUS[1]`` and ``ERR_TAG``    acts on all three registers or on       After it, none did, and every
+                 can each take a different clear.                none.                                   window trial cleared.
 
 W2    minor      After a clear, the reference model sets         The model keeps the stored tag through  ``ring_regs``, which reads
                  ``ERR_TAG`` to 0, where the RTL and the         a clear, as the RTL does, and sets it   ``ERR_TAG`` after each of two
@@ -238,3 +238,19 @@ W2    minor      After a clear, the reference model sets         The model keeps
                                                                                                          of the model.
 ====  =========  ==============================================  ======================================  ================================
 
+
+The crossing test of W1 (``tests/cdc/run.sh``) replaces ``fg_bit_sync`` by a model whose first
+stage takes a random bit when its input changed within 150 ps of the edge, and holds the status
+registers' input of the flag unknown for 150 ps after each change. It runs 141 trials in the window
+(the flag withdrawn 10 to 930 ps before edge max(N, 4) + 37, N = 2, 4 and 6, seeds 1 to 3) and 71
+control trials 10 ns before and 11 ns after that edge, and it judges the three registers read over
+the ring. Its limits are these:
+
+- The status registers are simulated as a Yosys netlist of ``fg_status_regs`` synthesized alone,
+  since in RTL an unknown clear takes the else branch of every ``if`` at once. The other readers of
+  the flag stay RTL.
+- Gate-level unknowns are pessimistic: any use of the unsynchronized flag at the edge fails, not
+  only the cases in which two flops would resolve it differently.
+- Withdrawals from 930 ps to 10 ns before the serving edge are not swept, and the test covers one
+  stencil position at L = 2 with the clocks at 943 ps and 5.0 ns.
+- The judge expects a clear to act exactly at edge max(N, 4) + 37.

@@ -425,8 +425,11 @@ sets ``ERR_TAG`` to 0 (section 6.1).
 ``STATUS``, ``ERR_COUNT`` and ``ERR_TAG`` are read from a shadow on the ring side, refreshed
 continuously by a four-phase request and acknowledge handshake with two-flop synchronizers on each
 side. The ``clk`` side serves a request at one edge, called the serving edge, at which a clear
-carried by the request acts. At the next edge it loads a holding register with the values that
-stood after the serving edge, any error at that edge included, and raises its acknowledge. The
+carried by the request acts. The clear flag that goes with a request has a synchronizer of its
+own, and a request is served no earlier than one edge after its synchronized level is first seen,
+so the flag raised with it has come through by then. At the next edge after the serving edge the
+``clk`` side loads a holding register with the values that stood after the serving edge, any error
+at that edge included, and raises its acknowledge. The
 holding register has 36 meaningful bits (``STATUS[3:0]``, ``ERR_COUNT`` and ``ERR_TAG``), has no
 reset and is loaded only in this way. The ring side copies it into the shadow when it sees the
 acknowledge, and raises the next request once the acknowledge has fallen.
@@ -447,7 +450,9 @@ The following bounds are the ones to verify against:
 These bounds are suspended around each reset, as sections 6.1, 6.2 and 7.6 state. As built, the
 values stood at a ``clk`` edge at most about seven ``ring_clk`` periods before the header was
 sampled, and a header sampled 10 or more periods after the last byte of a write to ``ERR_CLEAR``
-returns the cleared state.
+returns the cleared state. These two figures date from before the clear flag had its own
+synchronizer, which delays each serving edge by one ``clk`` period (943 ps, under a fifth of a
+``ring_clk`` period).
 
 7.6 Ring accesses and core events
 ---------------------------------
@@ -539,11 +544,12 @@ section 6.2.
 |                                                  | lost otherwise. This holds when no core reset or its  |
 |                                                  | hold-off delays the request (next row).               |
 +--------------------------------------------------+-------------------------------------------------------+
-| Ring reset while a request that carries a clear  | Not established. The ring reset can withdraw the      |
-| waits for edge max(N, 4) + 37 after a core       | clear flag within one ``clk`` period of the serving   |
-| reset                                            | edge. The clear can then act, be lost, or act on      |
-|                                                  | only some bits of ``ERR_COUNT``, ``STATUS[1]`` and    |
-|                                                  | ``ERR_TAG``.                                          |
+| Ring reset while a request that carries a clear  | The clear acts at that edge on ``ERR_COUNT``,         |
+| waits for edge max(N, 4) + 37 after a core       | ``STATUS[1]`` and ``ERR_TAG`` together if the ring    |
+| reset                                            | reset withdraws the request and its flag after        |
+|                                                  | ``clk`` edge max(N, 4) + 35, and is lost on all three |
+|                                                  | if they are withdrawn before it. Withdrawn at about   |
+|                                                  | that edge, either can happen.                         |
 +--------------------------------------------------+-------------------------------------------------------+
 
 8 Requests that meet

@@ -302,8 +302,8 @@ section 6.
 
 The SRAM clock gate is the wrapper ``fg_clock_gate`` around ``ICGx1_ASAP7_75t_L``, with its test
 enable tied to 0. Crossings between ``clk`` and ``ring_clk`` use the two-flop synchronizer
-``fg_bit_sync`` in a request and acknowledge handshake. The constraints bound each crossing to one
-``clk`` period (943 ps).
+``fg_bit_sync`` in a request and acknowledge handshake, and the clear flag that goes with a request
+has one of its own. The constraints bound each crossing to one ``clk`` period (943 ps).
 
 4 Data formats
 ==============

@@ -27,6 +27,8 @@ module fg_status_regs (
   localparam logic [5:0] HOLDOFF_CYCLES = 6'd32;
 
   logic        request_sync;
+  logic        request_seen;
+  logic        request_clear_sync;
   logic [5:0]  holdoff;
   logic        serve;
   logic        capture;
@@ -46,9 +48,22 @@ module fg_status_regs (
     .q   (request_sync)
   );
 
-  // request_clear is held by the ring side while request is high
-  assign serve = request_sync & ~acknowledge & ~capture & (holdoff == '0);
-  assign clear = serve & request_clear;
+  // A ring reset withdraws the clear flag with the request, at any point of
+  // the hold-off, so the flag has a synchronizer of its own. A request is
+  // served one edge after it is seen, by which time the flag raised with it
+  // has also come through.
+  fg_bit_sync u_request_clear_sync (
+    .clk (clk),
+    .d   (request_clear),
+    .q   (request_clear_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    request_seen <= request_sync;
+  end
+
+  assign serve = request_sync & request_seen & ~acknowledge & ~capture & (holdoff == '0);
+  assign clear = serve & request_clear_sync;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -19,7 +19,9 @@ R8. **The design is not signed off**: the project's routed-bus check fails with 
 listed below. Both levels give SIGNOFF PASS, the partition with 29 checks and the top with 30. Flat
 timing passes in both modes at SS and FF with every port budget met, and the partitions' mean clock
 arrivals and the top's port registers lie within 18.3 ps at SS. Scan shift, SLVT, floorplan and
-wire density pass. Release 1.0 (commit eee4feb, run R1) did not run to its end as written.
+wire density pass. Release 1.0 (commit eee4feb, run R1) did not run to its end as written. Since
+Release 1.1, the register ring's clear flag has a synchronizer of its own (weakness W1), a change of
+the top's RTL that has not yet been through layout.
 
 ## Targets and results
 
@@ -80,16 +82,22 @@ Open, each with its figure from run R10:
   raised is the attempt that these figures support (`runs/r10_release_1_1.rst`).
 - The partitions' clock arrivals spread over 31.1 ps at FF (34.5 ps with the top's port registers),
   which no target limits; every early budget holds.
-- The register ring's clear can cross a ring reset badly (weakness W1 of `doc/design_review.rst`,
-  section 3), which is not fixed in Release 1.1. Weakness W2, where the reference model cleared
-  `ERR_TAG`, is fixed at commit 5012daa and covered by the `ring_regs` test.
+- Weakness W1 of `doc/design_review.rst` (section 3), where a ring reset could withdraw the clear
+  flag as the `clk` side served it, is fixed in the RTL after Release 1.1: the flag has its own
+  synchronizer, and `tests/cdc/run.sh` covers the case (24 of 141 trials in the window read unknown
+  bits before the fix, none after). The fix has passed the bench, coverage, mutants, the four-state
+  check and the `crossings` check on a floorplanned netlist, but not a layout or a `make signoff`,
+  so main's top differs from Release 1.1's layout by this change. Weakness W2, where the reference
+  model cleared `ERR_TAG`, is fixed at commit 5012daa and covered by the `ring_regs` test.
 
 ## RTL freeze
 
-The RTL was frozen at commit d102aac. It has changed once since, at commit 1f15dad, where the final
+The RTL was frozen at commit d102aac. It has changed twice since. At commit 1f15dad the final
 station of the reduction was split into two stages after the routed path report of run T09 (821 ps
-from clock to data on the final adder, -60.4 ps before the ECO); the change was reviewed like the
-plan (`doc/design_review.rst`, section 2). An RTL change needs a reason from a report, a review
+from clock to data on the final adder, -60.4 ps before the ECO), and the change was reviewed like
+the plan (`doc/design_review.rst`, section 2). After Release 1.1, the clear flag of the register
+ring got a synchronizer of its own on the `clk` side, for weakness W1 of the design review
+(section 3). An RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message.
 
 The outlines fixed at the freeze are derived in `doc/spec.rst` (sections 2.1 and 2.2):
@@ -105,7 +113,8 @@ the specification (run T05, which repeated run P04).
 ## Building and testing
 
 The test command is `make check`. CI calls it through `.ci/run`. It runs the lock comparison, the
-bench and mutants at both levels, an Icarus four-state reset check, the partition's flow through
+bench and mutants at both levels, an Icarus four-state reset check, an Icarus check of the clear
+flag's crossing with metastable synchronizers, the partition's flow through
 global placement with its flow checks, `signoff run --early` at both levels and the floorplan check.
 
 | Command | What it does |
@@ -135,7 +144,7 @@ level), OpenROAD-flow-scripts at `$FLOW_HOME` with its ASAP7 platform, OpenROAD,
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog of both levels, one module per file, `fg_pkg.sv` holds `LANES` |
-| tb/, tests/ | testbench, own SRAM model, generated vectors, four-state check |
+| tb/, tests/ | testbench, own SRAM model, generated vectors, four-state check, crossing check |
 | model/ | bit-exact Python reference model and vector generator |
 | constraints/ | SDC per level and mode (`func`, `shift`) and the flow's SDC |
 | flow/ | ORFS configurations and hooks: synthesis, scan, floorplan, power grid, placement, clock tree, routing |
