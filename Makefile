@@ -100,7 +100,11 @@ flat:
 	  --top-spef-ss $(TOP_FINAL)/keokuk_fg_SS.spef --top-spef-ff $(TOP_FINAL)/keokuk_fg_FF.spef \
 	  --partition-views $(PARTITION_VIEWS) --out build/flat --jobs 4
 
-# The top, on the partition's hand-off views and its sign-off report
+# The top, on the partition's hand-off views and its sign-off report. The
+# shift simulation first checks that the stages of every synchronizer wrapper
+# are plain flops on no chain.
+SCAN_SYNC_MODULES := $(shell sed -n 's/^export SCAN_SYNC_MODULES *= *//p' flow/common/settings.mk)
+TOP_SCAN_SYNC     = --synthesis $(TOP_RESULTS)/1_2_yosys.v $(addprefix --sync-module ,$(SCAN_SYNC_MODULES))
 TOP_SCAN_BLOCKS = $(foreach index,0 1 2 3 4 5 6 7,--block u_part$(index):$(shell echo $$(($(index) * 4))):$(PARTITION_VIEWS)/bank_partition_scan_chains.txt)
 
 top_signoff: stamps_restore
@@ -114,7 +118,7 @@ top_signoff: stamps_restore
 TOP_OWN_CHECKS = \
 	  "top_flat=$(MAKE) flat" \
 	  "top_bus_plan=openroad -python -no_init -no_splash -exit scripts/bus_plan.py --flat build/flat $(TOP_ECO_RESULTS)/6_final.odb" \
-	  "top_scan_shift=python3 scripts/scan_shift_sim.py $(TOP_FINAL)/keokuk_fg.v $(TOP_FINAL)/keokuk_fg_scan_chains.txt --netlist $(PARTITION_VIEWS)/bank_partition.v $(TOP_SCAN_BLOCKS) --clock clk --clock ring_clk --enable scan_en --enable scan_mode --tie rst_n=1 --tie ring_rst_n=1 --work build/scan_sim/top_final" \
+	  "top_scan_shift=python3 scripts/scan_shift_sim.py $(TOP_FINAL)/keokuk_fg.v $(TOP_FINAL)/keokuk_fg_scan_chains.txt $(TOP_SCAN_SYNC) --netlist $(PARTITION_VIEWS)/bank_partition.v $(TOP_SCAN_BLOCKS) --clock clk --clock ring_clk --enable scan_en --enable scan_mode --tie rst_n=1 --tie ring_rst_n=1 --work build/scan_sim/top_final" \
 	  "top_slvt=openroad -python -no_init -exit scripts/slvt_share.py $(TOP_ECO_RESULTS)/6_final.odb" \
 	  "top_floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(TOP_ECO_RESULTS)/6_final.odb --config flow/keokuk_fg/config.mk --scan" \
 	  "top_wire_density=openroad -python -no_init -exit scripts/wire_density.py $(TOP_RESULTS)/3_place.odb --png build/checks/top_wire_density.png"

@@ -48,6 +48,10 @@ def parse_arguments():
                         help="constant on an input; every other input is tied to 0")
     parser.add_argument("--block", action="append", default=[], metavar="INSTANCE:OFFSET:FILE",
                         help="chains of a hardened block, renumbered from OFFSET on the level's ports")
+    parser.add_argument("--synthesis", help="hierarchical netlist from synthesis, which names the "
+                        "instances of each --sync-module")
+    parser.add_argument("--sync-module", action="append", default=[],
+                        help="synchronizer wrapper whose stages must be plain flops on no chain")
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--work", default=str(ROOT / "build" / "scan_sim"))
@@ -123,6 +127,52 @@ def module_instances(body):
             continue
         instances[match.group(2).lstrip("\\")] = match.group(1)
     return instances
+
+
+# ----------------------------------------------------------------------------
+# Synchronizer stages
+# ----------------------------------------------------------------------------
+
+def wrapper_paths(modules, module, wrappers, prefix=""):
+    paths = []
+    for instance, kind in module_instances(modules[module]).items():
+        if kind in wrappers:
+            paths.append(prefix + instance)
+        elif kind in modules:
+            paths.extend(wrapper_paths(modules, kind, wrappers, f"{prefix}{instance}/"))
+    return paths
+
+
+def check_sync_stages(args, top, cells, chains):
+    # Each flop under an instance of a wrapper, as the synthesis netlist
+    # places them, must be a plain flop of the level's netlist on no chain.
+    synthesis = read_modules(args.synthesis)
+    if top not in synthesis:
+        fail(f"module {top} not in {args.synthesis}")
+    paths = wrapper_paths(synthesis, top, set(args.sync_module))
+    if not paths:
+        fail(f"no instance of {', '.join(args.sync_module)} in {args.synthesis}")
+    on_chain = {flop for flops in chains.values() for flop in flops}
+    faults = 0
+    for path in sorted(paths):
+        stages = sorted(name for name in cells if name.startswith(path + "/"))
+        flops = [name for name in stages if cells[name].startswith(("DFF", "SDF"))]
+        if not flops:
+            print(f"ERROR synchronizer {path}: no flop in the netlist")
+            faults += 1
+            continue
+        for name in flops:
+            if cells[name].startswith("SDF"):
+                print(f"ERROR synchronizer stage {name} is a scan flop ({cells[name]})")
+                faults += 1
+            if name in on_chain:
+                print(f"ERROR synchronizer stage {name} is on a scan chain")
+                faults += 1
+        print(f"synchronizer {path}: {len(flops)} stages, "
+              f"{', '.join(sorted({cells[name] for name in flops}))}")
+    if faults:
+        fail(f"{faults} faults on the stages of {len(paths)} synchronizers")
+    print(f"synchronizer stages: {len(paths)} synchronizers, every stage plain and on no chain")
 
 
 # ----------------------------------------------------------------------------
@@ -286,6 +336,14 @@ def main():
             fail(f"--block {block}: expected INSTANCE:OFFSET:FILE")
         read_chains(path, chains, instance + "/", int(offset))
     chains = order_chains(chains)
+
+    # Synchronizer stages
+    if bool(args.synthesis) != bool(args.sync_module):
+        fail("--synthesis and --sync-module go together")
+    if args.synthesis:
+        if not Path(args.synthesis).is_file():
+            fail(f"{args.synthesis} not found")
+        check_sync_stages(args, top, module_instances(modules[top]), chains)
 
     # Cell models
     netlists = [args.netlist, *args.netlists]

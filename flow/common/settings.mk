@@ -39,6 +39,10 @@ export SYNTH_ARGS              = -noabc -booth
 export ABC_AREA                = 0
 export ADDER_MAP_FILE          =
 
+# Synchronizer wrappers: the stages of each instance stay plain flops, off
+# the scan chains (scan_swap.tcl), at every level.
+export SCAN_SYNC_MODULES = fg_bit_sync fg_reset_sync
+
 # ----------------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------------

@@ -57,9 +57,10 @@ export PARTITION_MARGIN  = 5.0
 export PARTITION_CHANNEL = 8.0
 export COLUMN_GRID       = 1.728
 
-# Both stages of every synchronizer stay plain flops, off the scan chains.
-export SCAN_SWAP_EXCLUDE    = u_reset_sync/* u_ring_reset_sync/* \
-                              */u_acknowledge_sync/* */u_request_sync/*
+# Both stages of every synchronizer stay plain flops, off the scan chains:
+# scan_swap.tcl keeps each flop under an instance of SCAN_SYNC_MODULES
+# (settings.mk), which synthesis keeps as modules of their own.
+export SYNTH_KEEP_MODULES   = $(SCAN_SYNC_MODULES)
 export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/partition_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
