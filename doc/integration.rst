@@ -215,7 +215,9 @@ in ``ERR_COUNT`` and, if it is the first since the last clear, reported in ``ERR
 
 A full grid is 4,096 rows, which can be sent in any order at one row per cycle. Rows to the same
 address are written in arrival order. Atoms are not accepted while rows are being loaded, and rows
-are not accepted while atoms are in flight (Keokuk-FG Interface, section 5).
+are not accepted while atoms are in flight (Keokuk-FG Interface, section 5). An edge with
+``grid_valid`` low and ``atom_valid`` high ends the load, so the dispatcher holds ``atom_valid`` low
+until the last row of a grid has been accepted.
 
 6 Scan
 ======

@@ -16,6 +16,9 @@ which both valid and ready are high. ``atom_ready``, ``grid_ready`` and ``force_
 from a register through one AND3 with the two reset gates (Keokuk-FG Specification, section 3.2),
 and none depends combinationally on an input. The force port has a valid and no ready.
 
+A source raises valid without waiting for ready. A source may lower valid or change its data before
+the transfer. Only the values at the edge of the transfer are taken.
+
 2 Ports
 =======
 
@@ -57,6 +60,9 @@ In mode ``shift`` each port has 2.0 ns each way and both clocks run at 5.0 ns. `
 ``scan_out[37:32]`` belong to the top's chains on ``clk``, and ``scan_in[38]`` and ``scan_out[38]``
 to its chain on ``ring_clk``. Each ``scan_out`` bit is its chain's tail ANDed with ``scan_mode`` and
 is 0 in ``func``.
+
+The edges and bounds of sections 6 and 7 hold with ``clk`` at 943 ps and ``ring_clk`` at 5.0 ns,
+both running.
 
 2.2 Partition
 -------------
@@ -100,8 +106,8 @@ is ignored, and one at R2 + 1 is accepted. SRAM contents are kept through a rese
 
 An atom is accepted at an edge E at which ``atom_valid`` and ``atom_ready`` are high. ``atom_ready``
 can be high only in the GATHER phase (section 5). After an atom is accepted at edge E,
-``atom_ready`` is low in the cycles before edges E + 1 to E + SLOTS - 1 and may be high again before
-edge E + SLOTS. The sustained rate is one atom every SLOTS cycles, four at L = 2.
+``atom_ready`` is low in the cycles before edges E + 1 to E + SLOTS - 1 and is high again before
+edge E + SLOTS unless section 5 holds it low. The sustained rate is one atom every SLOTS cycles, four at L = 2.
 
 3.2 Force output
 ----------------
@@ -118,7 +124,9 @@ no ready, and the force accumulator must take each force. ``force_data`` has no 
 ===========
 
 A row is accepted at an edge at which ``grid_valid`` and ``grid_ready`` are high, and one row can be
-accepted in each cycle. ``grid_ready`` can be high only in the LOAD phase. A row accepted at edge 0
+accepted in each cycle. ``grid_ready`` can be high only in the LOAD phase. An edge with
+``grid_valid`` low and ``atom_valid`` high ends the load, so the dispatcher holds ``atom_valid`` low
+until the last row of a grid has been accepted. A row accepted at edge 0
 is written into its four banks at edge 4, and the load pipeline is empty once the last accepted row
 has been written.
 
@@ -214,6 +222,11 @@ max(6, 10 - N) after the rise   First transfer (6 for N >= 4, 9 for a one-cycle 
 max(N, 4) + 37 after the fall   First shadow refresh request served on the ``clk`` side (section 7.5),
                                 37 after the rise for N >= 4.
 ==============================  =====================================================================
+
+A fall of ``rst_n`` before the first transfer of an earlier reset extends that reset. The first
+transfer then comes no earlier than edge 6 after the last rise and no later than edge max(N, 4) + 6
+after the last fall, with N counted for that fall, and the first serving edge comes 31 edges after
+the first transfer.
 
 Atoms in flight are dropped, and no force leaves after edge 2 for an atom accepted before the reset.
 A force that leaves at edge 1 or 2 belongs to an earlier atom and is correct. Rows in flight may be
@@ -447,12 +460,7 @@ The following bounds are the ones to verify against:
 - A read whose header is sampled 16 or more ``ring_clk`` periods after the last byte of a write to
   ``ERR_CLEAR`` returns the cleared state and any errors counted since.
 
-These bounds are suspended around each reset, as sections 6.1, 6.2 and 7.6 state. As built, the
-values stood at a ``clk`` edge at most about seven ``ring_clk`` periods before the header was
-sampled, and a header sampled 10 or more periods after the last byte of a write to ``ERR_CLEAR``
-returns the cleared state. These two figures date from before the clear flag had its own
-synchronizer, which delays each serving edge by one ``clk`` period (943 ps, under a fifth of a
-``ring_clk`` period).
+These bounds are suspended around each reset, as sections 6.1, 6.2 and 7.6 state.
 
 7.6 Ring accesses and core events
 ---------------------------------
@@ -544,12 +552,12 @@ section 6.2.
 |                                                  | lost otherwise. This holds when no core reset or its  |
 |                                                  | hold-off delays the request (next row).               |
 +--------------------------------------------------+-------------------------------------------------------+
-| Ring reset while a request that carries a clear  | The clear acts at that edge on ``ERR_COUNT``,         |
-| waits for edge max(N, 4) + 37 after a core       | ``STATUS[1]`` and ``ERR_TAG`` together if the ring    |
-| reset                                            | reset withdraws the request and its flag after        |
-|                                                  | ``clk`` edge max(N, 4) + 35, and is lost on all three |
-|                                                  | if they are withdrawn before it. Withdrawn at about   |
-|                                                  | that edge, either can happen.                         |
+| Ring reset while a request that carries a clear  | The clear acts at that edge on ``ERR_COUNT`` and      |
+| waits for edge max(N, 4) + 37 after a core       | ``STATUS[1]`` together if the ring reset withdraws    |
+| reset                                            | the request and its flag after ``clk`` edge           |
+|                                                  | max(N, 4) + 35, and is lost on both if they are       |
+|                                                  | withdrawn before it. Withdrawn at about that edge,    |
+|                                                  | either can happen.                                    |
 +--------------------------------------------------+-------------------------------------------------------+
 
 8 Requests that meet
