@@ -28,6 +28,7 @@ check: stamps_restore
 	  "partition_function=$(SIGNOFF) run signoff/bank_partition.toml --only lock,design,bench,mutants -j $(JOBS) --out build/ci/bank_partition" \
 	  "fourstate=tests/fourstate/run.sh" \
 	  "cdc=tests/cdc/run.sh" \
+	  "scan_sync_rule=python3 tests/scan/sync_rule_test.py" \
 	  "partition_gp=$(MAKE) -C flow/bank_partition gp_checks" \
 	  "partition_early=$(SIGNOFF) run signoff/bank_partition.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb -j $(JOBS) --out build/ci/bank_partition.early" \
 	  "floorplan=openroad -python -no_init -exit scripts/check_floorplan.py $(PARTITION_RESULTS)/3_3_place_gp.odb --config flow/bank_partition/config.mk --util-min 50 --util-max 62 --scan" \

@@ -114,7 +114,8 @@ the specification (run T05, which repeated run P04).
 
 The test command is `make check`. CI calls it through `.ci/run`. It runs the lock comparison, the
 bench and mutants at both levels, an Icarus four-state reset check, an Icarus check of the clear
-flag's crossing with metastable synchronizers, the partition's flow through
+flag's crossing with metastable synchronizers, the scan simulation's synchronizer-stage rule on
+small netlists (`tests/scan/sync_rule_test.py`), the partition's flow through
 global placement with its flow checks, `signoff run --early` at both levels and the floorplan check.
 
 | Command | What it does |
