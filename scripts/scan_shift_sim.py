@@ -133,10 +133,18 @@ def module_instances(body):
 # Synchronizer stages
 # ----------------------------------------------------------------------------
 
+SYNTHESIS_INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
+
+
 def wrapper_paths(modules, module, wrappers, prefix=""):
+    # Synthesis names each instance's copy of a module <module>$<instance
+    # path>, so the module is the part of the name before the first '$'.
     paths = []
-    for instance, kind in module_instances(modules[module]).items():
-        if kind in wrappers:
+    for match in SYNTHESIS_INSTANCE.finditer(modules[module]):
+        kind, instance = match.group(1).lstrip("\\"), match.group(2).lstrip("\\")
+        if kind in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
+        if kind.split("$", 1)[0] in wrappers:
             paths.append(prefix + instance)
         elif kind in modules:
             paths.extend(wrapper_paths(modules, kind, wrappers, f"{prefix}{instance}/"))
@@ -146,7 +154,7 @@ def wrapper_paths(modules, module, wrappers, prefix=""):
 def check_sync_stages(args, top, cells, chains):
     # Each flop under an instance of a wrapper, as the synthesis netlist
     # places them, must be a plain flop of the level's netlist on no chain.
-    synthesis = read_modules(args.synthesis)
+    synthesis = {name.lstrip("\\"): body for name, body in read_modules(args.synthesis).items()}
     if top not in synthesis:
         fail(f"module {top} not in {args.synthesis}")
     paths = wrapper_paths(synthesis, top, set(args.sync_module))

@@ -11,8 +11,10 @@
 # The stages of every synchronizer keep their plain cell and stay off the
 # chains. They are found by module, not by name: every instance of a module
 # in SCAN_SYNC_MODULES is looked up in the hierarchical netlist from
-# synthesis, and each flop under it is kept. A new instance of a wrapper is
-# therefore kept without any change here.
+# synthesis, and each flop under it is kept. Synthesis names each instance's
+# copy of a module <module>$<instance path>, so the module is the part of the
+# name before the first '$'. A new instance of a wrapper is therefore kept
+# without any change here.
 
 set block       [ord::get_db_block]
 set db          [ord::get_db]
@@ -46,7 +48,7 @@ proc netlist_modules {path} {
 proc wrapper_paths {modules module prefix wrappers} {
   set paths {}
   foreach {type instance} [dict get $modules $module] {
-    if {$type in $wrappers} {
+    if {[regsub {\$.*} $type ""] in $wrappers} {
       lappend paths $prefix$instance
     } elseif {[dict exists $modules $type]} {
       lappend paths {*}[wrapper_paths $modules $type $prefix$instance/ $wrappers]
@@ -63,14 +65,6 @@ set netlist [file join $::env(RESULTS_DIR) 1_2_yosys.v]
 set modules [netlist_modules $netlist]
 if {![dict exists $modules $::env(DESIGN_NAME)]} {
   utl::error FLW 903 "Module $::env(DESIGN_NAME) not found in $netlist"
-}
-# A wrapper renamed by synthesis (a parameterized copy) would be missed
-foreach module [dict keys $modules] {
-  foreach wrapper $wrappers {
-    if {$module ne $wrapper && [string match *$wrapper* $module]} {
-      utl::error FLW 906 "Module $module in $netlist looks like synchronizer $wrapper under another name"
-    }
-  }
 }
 set synchronizers [wrapper_paths $modules $::env(DESIGN_NAME) "" $wrappers]
 set stages [dict create]

@@ -59,8 +59,7 @@ export COLUMN_GRID       = 1.728
 
 # Both stages of every synchronizer stay plain flops, off the scan chains:
 # scan_swap.tcl keeps each flop under an instance of SCAN_SYNC_MODULES
-# (settings.mk), which synthesis keeps as modules of their own.
-export SYNTH_KEEP_MODULES   = $(SCAN_SYNC_MODULES)
+# (settings.mk), which hierarchical synthesis keeps as a module of its own.
 export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/partition_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/blockages.tcl
