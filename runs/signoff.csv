@@ -24,7 +24,7 @@ keokuk_fg,bench_latency_spread_cycles,0
 keokuk_fg,cell_area_um2,5783.45
 keokuk_fg,core_area_um2,165890
 keokuk_fg,die_area_um2,167765
-keokuk_fg,excepted_endpoints,292
+keokuk_fg,excepted_endpoints,164
 keokuk_fg,exceptions,14
 keokuk_fg,hold_slack_ns,0.01493
 keokuk_fg,max_delays_ns,0.943
