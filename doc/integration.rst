@@ -229,7 +229,7 @@ output only. Each chain therefore links QN to SI, and a chain of n flops inverts
 times. Each ``scan_out`` bit of the top is ANDed with ``scan_mode`` and is 0 in ``func``.
 
 The chains are listed below from the scan chain files of the views, those of run T06 for the
-partition and of run T11 for the top.
+partition and of run R12 for the top.
 
 ==================  ======  =========================  ============  ==================================
 Level               Chains  ``scan_in``, ``scan_out``  Clock         Flops in each chain
@@ -238,14 +238,16 @@ Level               Chains  ``scan_in``, ``scan_out``  Clock         Flops in ea
 ``keokuk_fg``       32      [4p + c], p = 0 to 7,      ``clk``       chain c of ``u_part{p}``, 389
                             c = 0 to 3                               (c = 0 to 2) or 390 (c = 3), with
                                                                      no flop of the top
-``keokuk_fg``       6       [37:32]                    ``clk``       606 each
+``keokuk_fg``       6       [37:32]                    ``clk``       606 ([32] to [36]) and 607 ([37])
 ``keokuk_fg``       1       [38]                       ``ring_clk``  78
 ==================  ======  =========================  ============  ==================================
 
-A partition holds 1,557 scan flops, and the top's 39 chains hold 16,170. The shift simulation
-(``scripts/scan_shift_sim.py``) passed through the 4 chains of the partition in run T06 and through
-all 39 chains of the top in run T11, with the partitions' 32 chains run through the partition's
-netlist view.
+A partition holds 1,557 scan flops, and the top's 39 chains hold 16,171. The stages of every
+instance of the synchronizer wrappers ``fg_bit_sync`` and ``fg_reset_sync`` are plain flops on no
+chain, ten flops at the top. The shift simulation (``scripts/scan_shift_sim.py``) passed through
+the 4 chains of the partition in run T06 and through all 39 chains of the top in run R12, with the
+partitions' 32 chains run through the partition's netlist view, after checking that rule on the
+top's final netlist.
 
 7 Register ring
 ===============

@@ -9,86 +9,93 @@ scaling, grid-load distribution and a register ring in a strip along its north e
 copies (`u_part0` to `u_part7`) of one hardened partition, `bank_partition`, which holds eight SRAM
 banks, the crossbar and two multiply lanes.
 
-![Routed keokuk_fg without its power layers, run R10](runs/pictures/keokuk_fg_routed_small.png)
+![Routed keokuk_fg without its power layers, run R12](runs/pictures/keokuk_fg_routed_small.png)
 
-Release 1.1 is the commit that adds run R10's record. Its design, flow, constraint and check files
-are those of commit 55ef561, on which run R10 (`runs/r10_release_1_1.rst`) ran `make signoff` in a
-fresh clone with an empty `build/`, from RTL to both levels' sign-off, in 4 hours 32 minutes at 12
-threads and without a step by hand. Every database of the top came out the same as in runs R6 and
-R8. **The design is not signed off**: the project's routed-bus check fails with 29 breaches, as
-listed below. Both levels give SIGNOFF PASS, the partition with 29 checks and the top with 30. Flat
-timing passes in both modes at SS and FF with every port budget met, and the partitions' mean clock
-arrivals and the top's port registers lie within 18.3 ps at SS. Scan shift, SLVT, floorplan and
-wire density pass. Release 1.0 (commit eee4feb, run R1) did not run to its end as written. Since
-Release 1.1, the register ring's clear flag has a synchronizer of its own (weakness W1), a change of
-the top's RTL that has not yet been through layout.
+Main's top is laid out and signed off in runs R11 and R12 (`runs/r11_w1_scan_mend.rst`): R11 built
+the partition from RTL at commit e373697 and the top from synthesis through every ECO stage at
+commit ce2968a, and R12 ran the top's last ECO stage again at commit ad0989e, with a step that
+draws the top's port registers into the clock window. Both levels give SIGNOFF PASS, the partition
+with 29 checks (R11) and the top with 30 (R12). **The design is not signed off**: the project's
+routed-bus check fails with 23 breaches, as listed below. Flat timing passes in both modes at SS
+and FF with every port budget met, and the partitions' mean clock arrivals and the top's port
+registers lie within 14.0 ps at SS. Scan shift, SLVT, floorplan and wire density pass. These runs
+lay out two changes made after Release 1.1 (commit 1721392, run R10, `runs/r10_release_1_1.rst`):
+the register ring's clear flag has a synchronizer of its own (weakness W1), and the scan swap keeps
+the stages of every synchronizer wrapper off the scan chains by module, not by a list of instance
+names. R11 and R12 were not one `make signoff` from an empty build: the record lists their steps.
+Release 1.0 (commit eee4feb, run R1) did not run to its end as written.
 
 ## Targets and results
 
-The table below gives each target of the specification against the measured result of run R10
-(commit 55ef561, Release 1.1) unless another run is named. Run records are in `runs/`
-(`runs/runs.rst` holds the table of runs). Figures that rest on the partition abstract or the
-SRAM's typical-only model are estimates.
+The table below gives each target of the specification against the measured result of run R12
+(commit ad0989e, the top) and run R11 (commits e373697 and ce2968a, the partition and the top's
+flow up to its last ECO stage) unless another run is named, with Release 1.1's figure (run R10)
+beside it. Run records are in `runs/` (`runs/runs.rst` holds the table of runs). Figures that rest
+on the partition abstract or the SRAM's typical-only model are estimates.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +12.3 ps; flat across both levels +7.8 ps | R10, 55ef561 |
-| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +14.9 ps (FF); flat +28.1 ps (SS), +12.8 ps (FF) | R10 |
-| Throughput | 4 cycles an atom or fewer | 4 cycles | R10, bench `workload` |
-| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | R10, bench `workload` |
-| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | R10 |
-| Top cells | 30,267 (first synthesis, the corrected plan) | 31,220 at synthesis | R10 |
-| Partition utilization | 56% at RTL freeze | 56.3% routed | R10 |
-| SLVT share | 25% or less a level | partition 21.2%; top 19.5% | R10 |
-| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | R10 |
-| DRC, LVS | clean | both levels 0, LVS clean | R10 |
-| Slew | 320 ps data, 60 ps clock pins at TT | both levels 0 data pins over (top worst 304.0 ps); top clock pins 51.4 ps | R10 |
-| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 34.2 ps | R10 |
-| Clock window: partitions' and the top's port registers' mean arrivals | within 20 ps at SS | 18.3 ps (593.2 to 611.5 ps); partitions alone 16.0 ps; 34.5 ps at FF, not a target | R10, flat timing |
-| Port budgets | 629 ps late, 20 ps early, both modes | met; tightest grid load late +13.6 ps (SS), partial force early +10.0 ps (FF) | R10, flat timing |
-| Routed buses | the bus plan | **missed**: 29 breaches (R6 30) | R10, `scripts/bus_plan.py` |
-| Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | floorplan check, R2 |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches | R10 |
-| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | R3; R10 gives the same shares (top 93.3% and 95%, partition 100% and 95%) |
-| Scan | chains flushed at both levels | partition 4 chains, top 39 chains pass | R10 |
-| Power, workload at TT | -- | top 299.8 mW, partition 33.8 mW | R10 |
+| Target | Limit | Measured | Release 1.1 (R10) | Run |
+|---|---|---|---|---|
+| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +8.4 ps; flat across both levels +7.8 ps | +7.8; +12.3; +7.8 ps | R11, R12 |
+| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +11.2 ps (FF); flat +30.1 ps (SS), +11.2 ps (FF) | +12.3; +14.9; +28.1, +12.8 ps | R11, R12 |
+| Throughput | 4 cycles an atom or fewer | 4 cycles | 4 | R12, bench `workload` |
+| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | 22, 0 | R12, bench `workload` |
+| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | 21,259 | R11 |
+| Top cells | 30,267 (first synthesis, the corrected plan) | 31,222 at synthesis | 31,220 | R11 |
+| Partition utilization | 56% at RTL freeze | 56.3% routed | 56.3% | R11 |
+| SLVT share | 25% or less a level | partition 21.2%; top 19.6% | 21.2%; 19.5% | R11, R12 |
+| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | 0.33%; 1.78%, 1.46% | R11, R12 |
+| DRC, LVS | clean | both levels 0, LVS clean | clean | R11, R12 |
+| Slew | 320 ps data, 60 ps clock pins at TT | both levels 0 data pins over (top worst 300.6 ps); top clock pins 40.6 ps | 0 (304.0 ps); 51.4 ps | R12 |
+| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 31.0 ps | 8.5; 34.2 ps | R11, R12 |
+| Clock window: partitions' and the top's port registers' mean arrivals | within 20 ps at SS | 14.0 ps (606.9 to 620.9 ps); partitions alone 6.9 ps; 40.4 ps at FF, not a target | 18.3 ps | R12, flat timing |
+| Port budgets | 629 ps late, 20 ps early, both modes | met; tightest grid load late +17.5 ps (SS), partial force early +9.3 ps (FF) | +13.6, +10.0 ps | R12, flat timing |
+| Routed buses | the bus plan | **missed**: 23 breaches | 29 | R12, `scripts/bus_plan.py` |
+| Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | same | floorplan check, R2 |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches | 100%, 99.2% | R12 |
+| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | 28/30, 19/20; 30/30, 19/20 | R11, R12 |
+| Scan | chains flushed at both levels | partition 4 chains; top 39 chains, 16,171 flops, its own `clk` chains 606 flops each and 607 in `scan_out[37]`, 78 on `ring_clk`; every synchronizer stage plain and on no chain | pass, 16,170 flops | R11, R12 |
+| Power, workload at TT | -- | top 300.2 mW, partition 33.8 mW | 299.8, 33.8 mW | R11, R12 |
+
+Against Release 1.1, four figures are smaller, each still met: the top's setup slack (+8.4 against
++12.3 ps, on the input `grid_data[218]`), the top's hold slack at FF (+11.2 against +14.9 ps, inside
+the grid-load distribution), flat hold at FF (+11.2 against +12.8 ps) and the partial-force early
+budget at FF (+9.3 against +10.0 ps). The top's power is 0.4 mW higher. The rest are the same or
+better. Run R11, before the port window step, gave the top +10.9 ps setup and +14.8 ps hold with a
+clock window of 22.5 ps.
 
 ## Closed and open
 
 Closed: the specification, its reviews and the final-station change with its review, the
 reference model, the RTL of both levels, the bench with its throughput and latency figures, the
-constraints of both modes, both levels from RTL to GDS with one `make signoff` from an empty build
-and SIGNOFF PASS at both levels (run R10), flat timing of both levels in both modes at SS and FF
-with every port budget met, the clock window of the partitions and the top's port registers at SS
-(18.3 ps against 20 ps, run R10),
-the register map (`doc/interface.rst`), the integration notes with the port budgets of both modes
-(`doc/integration.rst`), the repeater derivation (`doc/repeaters.rst`), and the hand-off views
-(`make views`).
+constraints of both modes, both levels from RTL to GDS with SIGNOFF PASS at both levels (runs R11
+and R12), flat timing of both levels in both modes at SS and FF with every port budget met, the
+clock window of the partitions and the top's port registers at SS (14.0 ps against 20 ps, run
+R12), weakness W1 through layout, the register map (`doc/interface.rst`), the integration notes
+with the port budgets of both modes and the scan chains (`doc/integration.rst`), the repeater
+derivation (`doc/repeaters.rst`), and the hand-off views (`make views`).
 
-Open, each with its figure from run R10:
+Open, each with its figure from run R12:
 
-- Routed buses (row `bus_plan` of `signoff/pending`): 29 breaches of the plan (R6 30, R5 541, R3
-  1,674), every station in its place. They lie on south-row hops that come down M7 over the column
-  to the west of their pin and cross the column channel in the row channel, and on strip wires just
-  below the strip's edge over a column channel. Three attempts have failed: closing the row
-  channel's crossings at global route (trial run R7, overflow), routing those nets again with the
-  channels closed to the global router (the corridor stage in R8, same paths), and obstructing the
-  channels for the detailed router too (two trials on R8's result). A probe of the global route
-  after R10 found why the second attempt changed nothing: the incremental global route keeps a
-  net's old guides while they still cover its pins. With the last repeaters of the 11 offending hops
-  raised 22 um in the strip, the hops were routed afresh and 5 of them came straight down their
-  column, while 6 still crossed a column channel in the row channel, where the row channel's M4 is
-  crowded east of the channel. A full global route with the crossings closed and the repeaters
-  raised is the attempt that these figures support (`runs/r10_release_1_1.rst`).
-- The partitions' clock arrivals spread over 31.1 ps at FF (34.5 ps with the top's port registers),
-  which no target limits; every early budget holds.
-- Weakness W1 of `doc/design_review.rst` (section 3), where a ring reset could withdraw the clear
-  flag as the `clk` side served it, is fixed in the RTL after Release 1.1: the flag has its own
-  synchronizer, and `tests/cdc/run.sh` covers the case (24 of 141 trials in the window read unknown
-  bits before the fix, none after). The fix has passed the bench, coverage, mutants, the four-state
-  check and the `crossings` check on a floorplanned netlist, but not a layout or a `make signoff`,
-  so main's top differs from Release 1.1's layout by this change. Weakness W2, where the reference
-  model cleared `ERR_TAG`, is fixed at commit 5012daa and covered by the `ring_regs` test.
+- Routed buses (row `bus_plan` of `signoff/pending`): 23 breaches of the plan (R10 29, R6 30, R5
+  541, R3 1,674), 19 on the broadcast and 4 on the grid load, on 14 nets, every station in its
+  place. They lie on south-row hops that come down M7 over the column to the west of their pin and
+  cross the column channel in the row channel, and on strip wires just below the strip's edge over
+  a column channel. Three attempts have failed: closing the row channel's crossings at global
+  route (trial run R7, overflow), routing those nets again with the channels closed to the global
+  router (the corridor stage in R8, same paths), and obstructing the channels for the detailed
+  router too (two trials on R8's result). A probe of the global route after R10 found why the
+  second attempt changed nothing: the incremental global route keeps a net's old guides while they
+  still cover its pins. With the last repeaters of the 11 offending hops raised 22 um in the strip,
+  the hops were routed afresh and 5 of them came straight down their column, while 6 still crossed
+  a column channel in the row channel, where the row channel's M4 is crowded east of the channel.
+  A full global route with the crossings closed and the repeaters raised is the attempt that these
+  figures support (`runs/r10_release_1_1.rst`).
+- The partitions' clock arrivals spread over 32.3 ps at FF (40.4 ps with the top's port
+  registers), which no target limits; every early budget holds.
+- R11 and R12 were not one `make signoff` from an empty build (`runs/r11_w1_scan_mend.rst` lists
+  their steps), so `make` from the committed files has not yet been run to its end on this commit.
+- Weakness W2, where the reference model cleared `ERR_TAG`, is fixed at commit 5012daa and covered
+  by the `ring_regs` test.
 
 ## RTL freeze
 
@@ -97,7 +104,7 @@ station of the reduction was split into two stages after the routed path report 
 from clock to data on the final adder, -60.4 ps before the ECO), and the change was reviewed like
 the plan (`doc/design_review.rst`, section 2). After Release 1.1, the clear flag of the register
 ring got a synchronizer of its own on the `clk` side, for weakness W1 of the design review
-(section 3). An RTL change needs a reason from a report, a review
+(section 3), laid out in runs R11 and R12. An RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message.
 
 The outlines fixed at the freeze are derived in `doc/spec.rst` (sections 2.1 and 2.2):
@@ -126,7 +133,7 @@ global placement with its flow checks, `signoff run --early` at both levels and 
 | `make top_place` | partition views, then the top through detailed placement |
 | `make function` | bench, coverage and mutants at both levels |
 | `make -C flow/keokuk_fg eco` | timing ECO on the routed top, finished in the variant `eco` |
-| `make -C flow/keokuk_fg eco_slew` | two slew passes on the finished ECO result for the last slow hops (variants `eco_slew` and `eco_slew3`), the corridor stage, which trims the partitions' clock arrivals at SS and routes again the bus nets off the plan's corridors (variant `eco_corridor`), then SLVT swaps of the drivers still over 318 ps (variant `eco_flavour`, the top that is signed off) |
+| `make -C flow/keokuk_fg eco_slew` | two slew passes on the finished ECO result for the last slow hops (variants `eco_slew` and `eco_slew3`), the corridor stage, which trims the partitions' clock arrivals at SS and routes again the bus nets off the plan's corridors (variant `eco_corridor`), then SLVT swaps of the drivers still over 318 ps and flavour swaps of the leaf clock buffers that draw the top's port registers into the clock window at SS (variant `eco_flavour`, the top that is signed off) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make flat` | flat timing of both levels, both modes, SS and FF, against the port budgets |
 | `make signoff` | both levels to GDS with views, `signoff` and the own scripts (outside CI) |
