@@ -11,7 +11,7 @@ banks, the crossbar and two multiply lanes.
 
 ![Routed keokuk_fg without its power layers, run R12](runs/pictures/keokuk_fg_routed_small.png)
 
-Main's top is laid out and signed off in runs R11 and R12 (`runs/r11_w1_scan_mend.rst`): R11 built
+Main's design is laid out in runs R11 and R12 (`runs/r11_w1_scan_mend.rst`): R11 built
 the partition from RTL at commit e373697 and the top from synthesis through every ECO stage at
 commit ce2968a, and R12 ran the top's last ECO stage again at commit ad0989e, with a step that
 draws the top's port registers into the clock window. Both levels give SIGNOFF PASS, the partition
