@@ -92,6 +92,10 @@ Open, each with its figure from run R12:
   figures support (`runs/r10_release_1_1.rst`).
 - The partitions' clock arrivals spread over 32.3 ps at FF (40.4 ps with the top's port
   registers), which no target limits; every early budget holds.
+- Four figures are smaller than Release 1.1's, each still met (above): top setup +8.4 ps, top hold
+  at FF +11.2 ps, flat hold at FF +11.2 ps, partial-force early budget +9.3 ps. The port window
+  step took 2.5 ps of setup and 3.6 ps of hold from the top; a step that weighs each swap against
+  setup and hold has not been tried.
 - R11 and R12 were not one `make signoff` from an empty build (`runs/r11_w1_scan_mend.rst` lists
   their steps), so `make` from the committed files has not yet been run to its end on this commit.
 - Weakness W2, where the reference model cleared `ERR_TAG`, is fixed at commit 5012daa and covered
