@@ -147,16 +147,19 @@ $(CORRIDOR_FINAL): $(CORRIDOR_INPUTS)
 
 # The last stage swaps the driver of each net still over 318 ps at SS on
 # the extracted wires to its SLVT twin, with no wire changed
-# (slew_flavour.tcl), then draws the top's port registers into the clock
-# window at SS by flavour swaps of their leaf clock buffers
-# (port_window.tcl), and writes the GDS again. Its result, in the variant
-# eco_flavour, is the top that is signed off.
+# (slew_flavour.tcl), draws the top's port registers into the clock window
+# at SS by flavour swaps of their leaf clock buffers (port_window.tcl),
+# brings the paths left under the setup and hold targets up by flavour
+# swaps of their data cells and registers, and the SLVT share back under its
+# ceiling (margin_flavour.tcl), and writes the GDS again. Its result, in the
+# variant eco_flavour, is the top that is signed off.
 FLAVOUR_VARIANT ?= eco_flavour
 FLAVOUR_RESULTS  = $(RESULTS_ROOT)/$(FLAVOUR_VARIANT)
 FLAVOUR_FINAL    = $(FLAVOUR_RESULTS)/6_final.odb
 
 $(FLAVOUR_FINAL): $(CORRIDOR_FINAL) $(PROJECT_ROOT)/flow/keokuk_fg/slew_flavour.tcl \
-                  $(PROJECT_ROOT)/flow/keokuk_fg/port_window.tcl
+                  $(PROJECT_ROOT)/flow/keokuk_fg/port_window.tcl $(PROJECT_ROOT)/flow/keokuk_fg/port_registers.tcl \
+                  $(PROJECT_ROOT)/flow/keokuk_fg/margin_flavour.tcl
 	mkdir -p $(FLAVOUR_RESULTS)
 	cp $(CORRIDOR_RESULTS)/6_final.odb $(FLAVOUR_RESULTS)/input.odb
 	cp $(CORRIDOR_RESULTS)/5_route.sdc $(FLAVOUR_RESULTS)/5_route.sdc
@@ -169,6 +172,9 @@ $(FLAVOUR_FINAL): $(CORRIDOR_FINAL) $(PROJECT_ROOT)/flow/keokuk_fg/slew_flavour.
 	$(ORFS) FLOW_VARIANT=$(FLAVOUR_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/keokuk_fg/port_window.tcl \
 	  PORT_WINDOW_DB=$(FLAVOUR_RESULTS)/5_route.odb PORT_WINDOW_SPEF=$(FLAVOUR_RESULTS)/input.spef \
 	  RUN_LOG_NAME_STEM=5_7_port_window
+	$(ORFS) FLOW_VARIANT=$(FLAVOUR_VARIANT) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/keokuk_fg/margin_flavour.tcl \
+	  MARGIN_FLAVOUR_DB=$(FLAVOUR_RESULTS)/5_route.odb MARGIN_FLAVOUR_SPEF=$(FLAVOUR_RESULTS)/input.spef \
+	  RUN_LOG_NAME_STEM=5_8_margin_flavour
 	$(ORFS) FLOW_VARIANT=$(FLAVOUR_VARIANT) do-finish do-gds
 
 # ----------------------------------------------------------------------------

@@ -45,57 +45,9 @@ proc window_arrival {name} {
   return [expr {[lindex [dict values $times] 0] * 1e12}]
 }
 
-# Registers of the top next to a partition pin, behind an input or ahead
-# of an output, through buffers and logic of the top
-proc window_registers {iterm direction visited_name} {
-  upvar 1 $visited_name visited
-  set found {}
-  set pending [list [$iterm getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    if {$net eq "NULL" || [$net isSpecial] || [dict exists $visited [$net getName]]} continue
-    dict set visited [$net getName] 1
-    foreach other [$net getITerms] {
-      if {$direction eq "in" ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-      set inst [$other getInst]
-      if {[[$inst getMaster] getName] eq "bank_partition"} continue
-      if {[$inst findITerm CLK] ne "NULL"} { lappend found [$inst getName]; continue }
-      foreach next [$inst getITerms] {
-        if {$direction eq "in" ? [$next isInputSignal] : [$next isOutputSignal]} {
-          lappend pending [$next getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set bus_registers [dict create]
-foreach {bus patterns direction} {
-  broadcast     {bcast_valid bcast_data*}              in
-  grid_load     {load_valid load_addr* load_data*}     in
-  partial_force {psum_valid psum_data*}                out
-} {
-  set visited [dict create]
-  set registers {}
-  foreach pin [partition_pins] {
-    set inst [$block findInst [lindex [split $pin /] 0]]
-    foreach iterm [$inst getITerms] {
-      set match 0
-      foreach pattern $patterns {
-        if {[string match $pattern [[$iterm getMTerm] getName]]} { set match 1 }
-      }
-      if {$match && [$iterm getNet] ne "NULL"} {
-        lappend registers {*}[window_registers $iterm $direction visited]
-      }
-    }
-  }
-  if {![llength $registers]} {
-    utl::error FLW 1240 "port window: no port register of the top found for $bus"
-  }
-  dict set bus_registers $bus [lsort -unique $registers]
-}
+source [file join $::env(PROJECT_ROOT) flow keokuk_fg port_registers.tcl]
+set passed [dict create]
+set bus_registers [bus_port_registers passed]
 
 # Means of each bus's port registers and of each partition, and the window
 proc window_means {} {
