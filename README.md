@@ -9,72 +9,70 @@ scaling, grid-load distribution and a register ring in a strip along its north e
 copies (`u_part0` to `u_part7`) of one hardened partition, `bank_partition`, which holds eight SRAM
 banks, the crossbar and two multiply lanes.
 
-![Routed keokuk_fg without its power layers, run R12](runs/pictures/keokuk_fg_routed_small.png)
+![Routed keokuk_fg without its power layers, run R13 (the same wiring as R12)](runs/pictures/keokuk_fg_routed_small.png)
 
-Main's design is laid out in runs R11 and R12 (`runs/r11_w1_scan_mend.rst`): R11 built
-the partition from RTL at commit e373697 and the top from synthesis through every ECO stage at
-commit ce2968a, and R12 ran the top's last ECO stage again at commit ad0989e, with a step that
-draws the top's port registers into the clock window. Both levels give SIGNOFF PASS, the partition
-with 29 checks (R11) and the top with 30 (R12). **The design is not signed off**: the project's
-routed-bus check fails with 23 breaches, as listed below. Flat timing passes in both modes at SS
-and FF with every port budget met, and the partitions' mean clock arrivals and the top's port
-registers lie within 14.0 ps at SS. Scan shift, SLVT, floorplan and wire density pass. These runs
-lay out two changes made after Release 1.1 (commit 1721392, run R10, `runs/r10_release_1_1.rst`):
-the register ring's clear flag has a synchronizer of its own (weakness W1), and the scan swap keeps
-the stages of every synchronizer wrapper off the scan chains by module, not by a list of instance
-names. R11 and R12 were not one `make signoff` from an empty build: the record lists their steps.
-Release 1.0 (commit eee4feb, run R1) did not run to its end as written.
+Main's design is laid out in run R13 (`runs/r13_margin_flavour.rst`): one `make signoff` from an
+empty build, which built the partition from RTL and the top from synthesis through every ECO stage
+at commit c3882f9. Both levels give SIGNOFF PASS, the partition with 29 checks and the top with 30.
+**The design is not signed off**: the project's routed-bus check fails with 23 breaches, as listed
+below. Flat timing passes in both modes at SS and FF with every port budget met, and the
+partitions' mean clock arrivals and the top's port registers lie within 14.0 ps at SS. Scan shift,
+SLVT, floorplan and wire density pass. Against Release 1.1 (commit 1721392, run R10,
+`runs/r10_release_1_1.rst`) the design has two changes: the register ring's clear flag has a
+synchronizer of its own (weakness W1), and the scan swap keeps the stages of every synchronizer
+wrapper off the scan chains by module, not by a list of instance names (runs R11 and R12,
+`runs/r11_w1_scan_mend.rst`). The top's flavour stage draws its port registers into the clock
+window at SS and then brings the paths under 12.8 ps of setup or 15.4 ps of hold back over those
+marks by flavour swaps. Release 1.0 (commit eee4feb, run R1) did not run to its end as written.
 
 ## Targets and results
 
-The table below gives each target of the specification against the measured result of run R12
-(commit ad0989e, the top) and run R11 (commits e373697 and ce2968a, the partition and the top's
-flow up to its last ECO stage) unless another run is named, with Release 1.1's figure (run R10)
-beside it. Run records are in `runs/` (`runs/runs.rst` holds the table of runs). Figures that rest
-on the partition abstract or the SRAM's typical-only model are estimates.
+The table below gives each target of the specification against the measured result of run R13
+(commit c3882f9, both levels from an empty build), with Release 1.1's figure (run R10) beside it.
+Run records are in `runs/` (`runs/runs.rst` holds the table of runs). Figures that rest on the
+partition abstract or the SRAM's typical-only model are estimates.
 
 | Target | Limit | Measured | Release 1.1 (R10) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +8.4 ps; flat across both levels +7.8 ps | +7.8; +12.3; +7.8 ps | R11, R12 |
-| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +11.2 ps (FF); flat +30.1 ps (SS), +11.2 ps (FF) | +12.3; +14.9; +28.1, +12.8 ps | R11, R12 |
-| Throughput | 4 cycles an atom or fewer | 4 cycles | 4 | R12, bench `workload` |
-| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | 22, 0 | R12, bench `workload` |
-| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | 21,259 | R11 |
-| Top cells | 30,267 (first synthesis, the corrected plan) | 31,222 at synthesis | 31,220 | R11 |
-| Partition utilization | 56% at RTL freeze | 56.3% routed | 56.3% | R11 |
-| SLVT share | 25% or less a level | partition 21.2%; top 19.6% | 21.2%; 19.5% | R11, R12 |
-| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | 0.33%; 1.78%, 1.46% | R11, R12 |
-| DRC, LVS | clean | both levels 0, LVS clean | clean | R11, R12 |
-| Slew | 320 ps data, 60 ps clock pins at TT | both levels 0 data pins over (top worst 300.6 ps); top clock pins 40.6 ps | 0 (304.0 ps); 51.4 ps | R12 |
-| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 31.0 ps | 8.5; 34.2 ps | R11, R12 |
-| Clock window: partitions' and the top's port registers' mean arrivals | within 20 ps at SS | 14.0 ps (606.9 to 620.9 ps); partitions alone 6.9 ps; 40.4 ps at FF, not a target | 18.3 ps | R12, flat timing |
-| Port budgets | 629 ps late, 20 ps early, both modes | met; tightest grid load late +17.5 ps (SS), partial force early +9.3 ps (FF) | +13.6, +10.0 ps | R12, flat timing |
-| Routed buses | the bus plan | **missed**: 23 breaches | 29 | R12, `scripts/bus_plan.py` |
+| Core clock, setup at SS with OCV | 943 ps, slack >= 0 | partition +7.8 ps; top +13.2 ps; flat across both levels +7.8 ps | +7.8; +12.3; +7.8 ps | R13 |
+| Hold at SS and FF | slack >= 0 | partition +12.3 ps (FF); top +15.3 ps (FF); flat +33.3 ps (SS), +12.9 ps (FF) | +12.3; +14.9; +28.1, +12.8 ps | R13 |
+| Throughput | 4 cycles an atom or fewer | 4 cycles | 4 | R13, bench `workload` |
+| Latency | 28 cycles or fewer, equal for all | 22 cycles, spread 0 | 22, 0 | R13, bench `workload` |
+| Partition cells | about 24,000 (LANES chosen) | 21,259 at synthesis, LANES = 2 | 21,259 | R13 |
+| Top cells | 30,267 (first synthesis, the corrected plan) | 31,222 at synthesis, 2 more for the W1 synchronizer | 31,220 | R13 |
+| Partition utilization | 56% at RTL freeze | 56.3% routed | 56.3% | R13 |
+| SLVT share | 25% or less a level | partition 21.2%; top 19.5% | 21.2%; 19.5% | R13 |
+| Static IR drop | 0.7% partition, 2.3% top | partition 0.33%; top 1.78% VDD, 1.46% VSS | 0.33%; 1.78%, 1.46% | R13 |
+| DRC, LVS | clean | both levels 0, LVS clean | clean | R13 |
+| Slew | 320 ps data, 60 ps clock pins at TT | both levels 0 data pins over (top worst 300.6 ps); top clock pins 40.6 ps | 0 (304.0 ps); 51.4 ps | R13 |
+| Port skew | 47.2 ps from the mean | partition 8.5 ps; top 31.0 ps | 8.5; 34.2 ps | R13 |
+| Clock window: partitions' and the top's port registers' mean arrivals | within 20 ps at SS | 14.0 ps (606.9 to 620.9 ps); partitions alone 6.9 ps; 40.4 ps at FF, not a target | 18.3 ps | R13, flat timing |
+| Port budgets | 629 ps late, 20 ps early, both modes | met; tightest grid load late +17.5 ps (SS), partial force early +9.3 ps (FF) | +13.6, +10.0 ps | R13, flat timing |
+| Routed buses | the bus plan | **missed**: 23 breaches | 29 | R13, `scripts/bus_plan.py` |
 | Channels between partitions | 10 um or less | 8.64 um columns, 8.10 um rows | same | floorplan check, R2 |
-| Coverage | 90% lines and branches | 100% lines, 99.2% branches | 100%, 99.2% | R12 |
-| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | 28/30, 19/20; 30/30, 19/20 | R11, R12 |
-| Scan | chains flushed at both levels | partition 4 chains; top 39 chains, 16,171 flops, its own `clk` chains 606 flops each and 607 in `scan_out[37]`, 78 on `ring_clk`; every synchronizer stage plain and on no chain | pass, 16,170 flops | R11, R12 |
-| Power, workload at TT | -- | top 300.2 mW, partition 33.8 mW | 299.8, 33.8 mW | R11, R12 |
+| Coverage | 90% lines and branches | 100% lines, 99.2% branches | 100%, 99.2% | R13 |
+| Mutants | 26 of 30, 14 of 20 | top 28/30, 19/20; partition 30/30, 19/20 | 28/30, 19/20; 30/30, 19/20 | R13 |
+| Scan | chains flushed at both levels | partition 4 chains; top 39 chains, 16,171 flops, its own `clk` chains 606 flops each and 607 in `scan_out[37]`, 78 on `ring_clk`; every synchronizer stage plain and on no chain | pass, 16,170 flops | R13 |
+| Power, workload at TT | -- | top 300.2 mW, partition 33.8 mW | 299.8, 33.8 mW | R13 |
 
-Against Release 1.1, four figures are smaller, each still met: the top's setup slack (+8.4 against
-+12.3 ps, on the input `grid_data[218]`), the top's hold slack at FF (+11.2 against +14.9 ps, inside
-the grid-load distribution), flat hold at FF (+11.2 against +12.8 ps) and the partial-force early
-budget at FF (+9.3 against +10.0 ps). The top's power is 0.4 mW higher. The rest are the same or
-better. Run R11, before the port window step, gave the top +10.9 ps setup and +14.8 ps hold with a
-clock window of 22.5 ps.
+Against Release 1.1, the tightest port budget (partial force early at FF, +9.3 against +10.0 ps)
+five other port budget margins of the Integration Notes and three bus slacks are smaller, each
+still met (below).
+The top's power is 0.4 mW higher, which no target limits. The rest are the same or better. The top's setup and hold slacks (+13.2 and +15.3 ps) come from the margin step
+of the flavour stage; before it, in run R12, they were +8.4 and +11.2 ps.
 
 ## Closed and open
 
 Closed: the specification, its reviews and the final-station change with its review, the
 reference model, the RTL of both levels, the bench with its throughput and latency figures, the
-constraints of both modes, both levels from RTL to GDS with SIGNOFF PASS at both levels (runs R11
-and R12), flat timing of both levels in both modes at SS and FF with every port budget met, the
-clock window of the partitions and the top's port registers at SS (14.0 ps against 20 ps, run
-R12), weakness W1 through layout, the register map (`doc/interface.rst`), the integration notes
+constraints of both modes, both levels from RTL to GDS with SIGNOFF PASS at both levels in one
+`make signoff` from an empty build (run R13), flat timing of both levels in both modes at SS and FF
+with every port budget met, the clock window of the partitions and the top's port registers at SS
+(14.0 ps against 20 ps, run R13), weakness W1 through layout, the register map (`doc/interface.rst`), the integration notes
 with the port budgets of both modes and the scan chains (`doc/integration.rst`), the repeater
 derivation (`doc/repeaters.rst`), and the hand-off views (`make views`).
 
-Open, each with its figure from run R12:
+Open, each with its figure from run R13:
 
 - Routed buses (row `bus_plan` of `signoff/pending`): 23 breaches of the plan (R10 29, R6 30, R5
   541, R3 1,674), 19 on the broadcast and 4 on the grid load, on 14 nets, every station in its
@@ -92,12 +90,23 @@ Open, each with its figure from run R12:
   figures support (`runs/r10_release_1_1.rst`).
 - The partitions' clock arrivals spread over 32.3 ps at FF (40.4 ps with the top's port
   registers), which no target limits; every early budget holds.
-- Four figures are smaller than Release 1.1's, each still met (above): top setup +8.4 ps, top hold
-  at FF +11.2 ps, flat hold at FF +11.2 ps, partial-force early budget +9.3 ps. The port window
-  step took 2.5 ps of setup and 3.6 ps of hold from the top; a step that weighs each swap against
-  setup and hold has not been tried.
-- R11 and R12 were not one `make signoff` from an empty build (`runs/r11_w1_scan_mend.rst` lists
-  their steps), so `make` from the committed files has not yet been run to its end on this commit.
+- Six port budget margins are smaller than Release 1.1's, each still met (Integration Notes,
+  section 8): partial force early +9.3 ps (R10 +10.0), broadcast late +31.6 ps (+41.4), grid load
+  early +23.0 ps (+24.8), `rst_n` late +106.8 ps (+110.9), `scan_in` early in shift +17.7 ps
+  (+23.9) and `scan_out` early in shift +19.9 ps (+20.6). Four come from building the top again
+  after the W1 change (run R11 gave them within 0.3 ps); the port window step took 11.0 ps from
+  the broadcast late margin by slowing six leaf clock buffers of the broadcast port registers, and
+  without those swaps its window would be 17.7 ps, which was not run. The partial-force figure
+  follows `u_part5`'s clock latency: flat timing reads the early arrival on the clock path derated
+  early (0.95) against the partition's mean arrival, and `u_part5`'s mean at FF is 12.3 ps later
+  than in R10; a probe moved the figure by +0.3 ps with its clock buffer one flavour faster. The
+  ECO stages hold the budgets with a 5 ps margin, not at R10's figures
+  (`runs/r13_margin_flavour.rst`). Three bus slacks through the partition ports are smaller too,
+  each with a wide margin (Keokuk-FG Specification, section 7): broadcast setup +147.2 ps (R10
+  +155.0), partial-force setup +385.0 ps (+400.3) and grid-load hold +48.4 ps (+53.8).
+- The margin step's own log read -1,988.7 ps of setup for one round, an artefact of the timer's
+  incremental update whose cause was not traced; a fresh session and sign-off read the result's
+  setup as +13.2 ps.
 - Weakness W2, where the reference model cleared `ERR_TAG`, is fixed at commit 5012daa and covered
   by the `ring_regs` test.
 
@@ -108,7 +117,7 @@ station of the reduction was split into two stages after the routed path report 
 from clock to data on the final adder, -60.4 ps before the ECO), and the change was reviewed like
 the plan (`doc/design_review.rst`, section 2). After Release 1.1, the clear flag of the register
 ring got a synchronizer of its own on the `clk` side, for weakness W1 of the design review
-(section 3), laid out in runs R11 and R12. An RTL change needs a reason from a report, a review
+(section 3), laid out in runs R11 to R13. An RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit message.
 
 The outlines fixed at the freeze are derived in `doc/spec.rst` (sections 2.1 and 2.2):
@@ -137,7 +146,7 @@ global placement with its flow checks, `signoff run --early` at both levels and 
 | `make top_place` | partition views, then the top through detailed placement |
 | `make function` | bench, coverage and mutants at both levels |
 | `make -C flow/keokuk_fg eco` | timing ECO on the routed top, finished in the variant `eco` |
-| `make -C flow/keokuk_fg eco_slew` | two slew passes on the finished ECO result for the last slow hops (variants `eco_slew` and `eco_slew3`), the corridor stage, which trims the partitions' clock arrivals at SS and routes again the bus nets off the plan's corridors (variant `eco_corridor`), then SLVT swaps of the drivers still over 318 ps and flavour swaps of the leaf clock buffers that draw the top's port registers into the clock window at SS (variant `eco_flavour`, the top that is signed off) |
+| `make -C flow/keokuk_fg eco_slew` | two slew passes on the finished ECO result for the last slow hops (variants `eco_slew` and `eco_slew3`), the corridor stage, which trims the partitions' clock arrivals at SS and routes again the bus nets off the plan's corridors (variant `eco_corridor`), then SLVT swaps of the drivers still over 318 ps, flavour swaps of the leaf clock buffers that draw the top's port registers into the clock window at SS, and flavour swaps of data cells and registers on the paths under 12.8 ps of setup at SS or 15.4 ps of hold at FF, with the SLVT share held to 19.5% (variant `eco_flavour`, the top that is signed off) |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make flat` | flat timing of both levels, both modes, SS and FF, against the port budgets |
 | `make signoff` | both levels to GDS with views, `signoff` and the own scripts (outside CI) |
