@@ -13,13 +13,16 @@
 # Here, in each round, the leaf clock buffers of the bus whose port
 # registers set the late end of the window (those buffers whose clock loads
 # are at least leaf_share port registers of that bus) are swapped one
-# flavour faster, and those of the bus that sets the early end one flavour
-# slower. Twins have the same outline and pins, so the routing stays valid.
-# Rounds go on while the window over the partitions and the port registers
-# exceeds window_target and a swap is left. The figures are the clock arrivals on
-# the extracted wires of the input (SLOW_LIB_FILES only, the SS corner) and
-# the partitions' arrival tables (partition_clock.tcl). Input and output
-# are PORT_WINDOW_DB, PORT_WINDOW_SPEF is its extraction.
+# flavour faster. Twins have the same outline and pins, so the routing
+# stays valid. The early end is not moved: a slower clock at the port
+# registers of an input bus takes the same time from that bus's late budget
+# into the partitions. In run R12 six leaves of the broadcast port registers
+# one flavour slower took 11.0 ps of the broadcast late margin in flat
+# timing. Rounds go on while the window over the partitions and the port
+# registers exceeds window_target and a swap is left. The figures are the
+# clock arrivals on the extracted wires of the input (SLOW_LIB_FILES only,
+# the SS corner) and the partitions' arrival tables (partition_clock.tcl).
+# Input and output are PORT_WINDOW_DB, PORT_WINDOW_SPEF is its extraction.
 
 set window_target 16.0
 set leaf_share    0.5
@@ -78,10 +81,9 @@ proc window_report {label means} {
 
 # ASAP7's flavours from fast to slow: SL, L, R
 set faster {R L L SL}
-set slower {SL L L R}
 
-# Swaps the leaf clock buffers of one bus's port registers one flavour
-# faster or slower; returns the number of swaps
+# Swaps the leaf clock buffers of one bus's port registers one step of
+# steps; returns the number of swaps
 proc window_swap {bus steps} {
   set block [ord::get_db_block]
   set members [dict create]
@@ -118,20 +120,13 @@ set swapped 0
 set means [window_means]
 set width [window_report before $means]
 for {set round 1} {$round <= $max_rounds && $width > $window_target} {incr round} {
-  # The bus whose port registers set either end of the window moves inwards
-  set values [dict values $means]
-  set low  [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
+  # The bus whose port registers set the late end of the window moves in
+  set high [tcl::mathfunc::max {*}[dict values $means]]
   set round_swaps 0
   dict for {bus registers} $bus_registers {
-    set mean [dict get $means $bus]
-    if {$mean == $high} {
+    if {[dict get $means $bus] == $high} {
       set swaps [window_swap $bus $faster]
       utl::info FLW 1242 "Port window, round $round: $swaps leaf buffers of the $bus port registers one flavour faster"
-      incr round_swaps $swaps
-    } elseif {$mean == $low} {
-      set swaps [window_swap $bus $slower]
-      utl::info FLW 1242 "Port window, round $round: $swaps leaf buffers of the $bus port registers one flavour slower"
       incr round_swaps $swaps
     }
   }
