@@ -217,7 +217,7 @@ budgets of the two new stages, and the 33-bit range of the tree.
 The following were found by working cases through the RTL and the reference model while the
 register map was completed, W1 also in a simulation harness that is not part of the repository.
 W2 is fixed in the reference model after Release 1.0 and W1 in the RTL after Release 1.1, and each
-is covered by a test. The fix of W1 has been through layout and sign-off in runs R11 to R13.
+is covered by a test. The fix of W1 has been through layout and sign-off in runs R11 to R14.
 
 ====  =========  ==============================================  ======================================  ================================
 No.   Severity   Failing case                                    Fix                                     Covered by

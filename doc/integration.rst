@@ -30,7 +30,7 @@ View                  ``bank_partition``                     ``keokuk_fg``
 folder                ``build/bank_partition/views/``        ``build/keokuk_fg/final/``
 make target           ``make views``, which runs             ``make views``, which runs
                       ``make -C flow/bank_partition views``  ``make -C flow/keokuk_fg views``
-last written by       run R13, from RTL, the same database   run R13, from its last ECO stage
+last written by       run R13, from RTL, the same database   run R14, from its last ECO stage
                       as run R11's                           (``eco_flavour``)
 GDS                   ``bank_partition.gds``                 ``keokuk_fg.gds``
 LEF abstract          ``bank_partition.lef``                 ``keokuk_fg.lef``
@@ -228,7 +228,7 @@ output only. Each chain therefore links QN to SI, and a chain of n flops inverts
 times. Each ``scan_out`` bit of the top is ANDed with ``scan_mode`` and is 0 in ``func``.
 
 The chains are listed below from the scan chain files of the views, those of run T06 for the
-partition and of run R13 for the top.
+partition and of run R14 for the top.
 
 ==================  ======  =========================  ============  ==================================
 Level               Chains  ``scan_in``, ``scan_out``  Clock         Flops in each chain
@@ -244,7 +244,7 @@ Level               Chains  ``scan_in``, ``scan_out``  Clock         Flops in ea
 A partition holds 1,557 scan flops, and the top's 39 chains hold 16,171. The stages of every
 instance of the synchronizer wrappers ``fg_bit_sync`` and ``fg_reset_sync`` are plain flops on no
 chain, ten flops at the top. The shift simulation (``scripts/scan_shift_sim.py``) passed through
-the 4 chains of the partition in run T06 and through all 39 chains of the top in run R13, with the
+the 4 chains of the partition in run T06 and through all 39 chains of the top in run R14, with the
 partitions' 32 chains run through the partition's netlist view, after checking that rule on the
 top's final netlist.
 
@@ -289,16 +289,16 @@ x = 68.27 um.
 
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | Ports            | Driver or load    | Pins (north     | Mode      | Delay | Hold | Met in flat timing,   |
-|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run R13 (margin,      |
+|                  |                   | edge, M5, x     |           | (ps)  | (ps) | run R14 (margin,      |
 |                  |                   | in um)          |           |       |      | late / early, ps)     |
 +==================+===================+=================+===========+=======+======+=======================+
-| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | yes, +31.6 / +23.9    |
+| Broadcast        | BUFx4_ASAP7_75t_R | 19.93 to 44.70  | ``func``  | 629   | 20   | yes, +42.6 / +24.0    |
 | ``bcast_valid``, |                   |                 +-----------+-------+------+-----------------------+
-| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,902.6 / +23.9 |
+| ``bcast_data``   |                   |                 | ``shift`` | 2,500 | 20   | yes, +1,913.6 / +24.0 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
-| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | yes, +17.5 / +23.0    |
+| Grid load        | BUFx4_ASAP7_75t_R | 45.23 to 67.88  | ``func``  | 629   | 20   | yes, +17.5 / +23.1    |
 | ``load_valid``,  |                   | and 68.65 to    +-----------+-------+------+-----------------------+
-| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | yes, +1,888.5 / +23.0 |
+| ``load_addr``,   |                   | 88.48           | ``shift`` | 2,500 | 20   | yes, +1,888.5 / +23.1 |
 | ``load_data``    |                   |                 |           |       |      |                       |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | ``rst_n``        | BUFx4_ASAP7_75t_R | 18.44           | ``func``  | 629   | 20   | yes, +106.8 / +72.1   |
@@ -318,7 +318,7 @@ x = 68.27 um.
 | ``scan_in``      | BUFx4_ASAP7_75t_R | 16.91 to 17.34  | ``func``  | 629   | 20   | not judged in         |
 |                  |                   |                 |           |       |      | ``func``              |
 |                  |                   |                 +-----------+-------+------+-----------------------+
-|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +34.1 / +17.7    |
+|                  |                   |                 | ``shift`` | 2,500 | 20   | yes, +34.6 / +17.3    |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 | Partial force    | 10 fF             | 89.48 to 104.89 | ``func``  | 629   | 0    | yes, +100.0 / +9.3    |
 | ``psum_valid``,  |                   |                 +-----------+-------+------+-----------------------+
@@ -330,7 +330,7 @@ x = 68.27 um.
 |                  |                   |                 | ``shift`` | 2,500 | 0    | yes, +2,247.6 / +19.9 |
 +------------------+-------------------+-----------------+-----------+-------+------+-----------------------+
 
-The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run R13 after
+The last column gives flat timing (``scripts/flat_timing.sh``) on the routed top of run R14 after
 its last ECO stage, at SS and FF in both modes. Each partition copy carries
 the partition's extracted parasitics. In every row the worst late margin lies at SS and the worst
 early margin at FF, and those are the figures given. The column is replaced with the figures of each
@@ -362,17 +362,17 @@ past its budget), resized 61 cells, and left every input at least 15.6 ps inside
 estimate. The corridor stage (commit 7676526) sets the same delays again after its clock trim:
 in R8 no input was under the margin (worst late +16.4 ps, worst early +22.5 ps by its estimate).
 
-In run R13 every budget is met. The tightest are the partial-force early budget, 9.3 ps at FF at
+In run R14 every budget is met. The tightest are the partial-force early budget, 9.3 ps at FF at
 ``u_part5/psum_data[94]``, and the grid-load late budget, 17.5 ps at ``u_part4/load_data[251]``.
-Against R8 six margins of the table are smaller, each still met: broadcast late (+31.6 against
-+41.4 ps), grid load early (+23.0 against +24.8 ps), ``rst_n`` late (+106.8 against +110.9 ps),
-``scan_in`` early in ``shift`` (+17.7 against +23.9 ps), partial force early (+9.3 against
-+10.0 ps) and ``scan_out`` early in ``shift`` (+19.9 against +20.6 ps). The top was built again
-from synthesis after the W1 change. Run R11, the same top before the flavour stage, gave broadcast
-late +42.6 ps, ``rst_n`` late +99.7 ps and the other four within 0.3 ps of R13; the port window
-step, which put six leaf clock buffers of the broadcast port registers one flavour slower, took
-11.0 ps from the broadcast late margin. The top's ECO stages hold the budgets with a margin of
-5 ps, not at R8's figures.
+Against R8 five margins of the table are smaller, each still met: grid load early (+23.1 against
++24.8 ps), ``rst_n`` late (+106.8 against +110.9 ps), ``scan_in`` early in ``shift`` (+17.3
+against +23.9 ps), partial force early (+9.3 against +10.0 ps) and ``scan_out`` early in
+``shift`` (+19.9 against +20.6 ps). The top was built again from synthesis after the W1 change;
+run R11, that top before its last ECO stage, gave the same figures within 0.5 ps except ``rst_n``
+late (+99.7 ps). The top's ECO stages hold the budgets with a margin of 5 ps, not at R8's figures.
+The partial-force early margin is counted on the clock path derated early (0.95) from the
+partition's mean arrival, so it falls by about 5% of a partition's extra clock latency; ``u_part5``
+is the partition clocked latest at FF (``runs/r13_margin_flavour.rst``).
 
 The partition's constraints, ``constraints/bank_partition.func.sdc`` and
 ``constraints/bank_partition.shift.sdc``, are the machine-readable form of these budgets. They are
@@ -461,15 +461,16 @@ die (section 9).
 =============
 
 The design is not signed off. In run R13, ``make signoff`` of commit c3882f9 from an empty build,
-both levels give SIGNOFF PASS, the partition with 29 checks and the top with 30. Flat timing passes
-in both modes at SS and FF with every port budget met and the clock window at SS within 20 ps
-(14.0 ps), and scan shift, SLVT, floorplan and wire density pass. Each open item stands in
-``signoff/pending`` and is listed below with its latest figure (``runs/r13_margin_flavour.rst``).
+and in run R14, which ran the top's last ECO stage again at commit a6f43f5, both levels give
+SIGNOFF PASS, the partition with 29 checks and the top with 30. Flat timing passes in both modes at
+SS and FF with every port budget met and the clock window at SS within 20 ps (17.6 ps), and scan
+shift, SLVT, floorplan and wire density pass. Each open item stands in ``signoff/pending`` and is
+listed below with its latest figure (``runs/r14_port_window_fast.rst``).
 
 =====================  ==========================================================  ======
 Item                   Figure                                                      Run
 =====================  ==========================================================  ======
-bus plan               23 breaches of the routed-bus check with every station in   R13
+bus plan               23 breaches of the routed-bus check with every station in   R14
                        its place (R10 29, R6 30, R5 541, R3 1,674), on south-row
                        hops that come down M7 over the column to the west of
                        their pin and cross a column channel in the row channel,
@@ -478,6 +479,6 @@ bus plan               23 breaches of the routed-bus check with every station in
                        corridors failed
 =====================  ==========================================================  ======
 
-The partitions' mean clock arrivals spread over 32.3 ps at FF in run R13 (section 3.1); no target
+The partitions' mean clock arrivals spread over 32.3 ps at FF in run R14 (section 3.1); no target
 limits that, and every early budget holds. The tightest is that of the partial-force outputs,
 +9.3 ps at FF (``u_part5``, the partition clocked latest at FF).

@@ -779,13 +779,13 @@ the north partition of the same column, which the abstract leaves to the top (se
 
 The worst slack of each bus through the partition ports is given below, from flat timing across
 both levels with extracted parasitics (``scripts/flat_timing.sh``), setup at SS and hold at FF, in
-each mode. The figures are those of run R13 (run R8, which Release 1.1 repeated, in brackets,
+each mode. The figures are those of run R14 (run R8, which Release 1.1 repeated, in brackets,
 func).
 
 ====================  ===================================  ==========================
 Bus                   func, setup SS / hold FF             shift, setup SS / hold FF
 ====================  ===================================  ==========================
-weight broadcast      +147.2 / +47.4 ps (+155.0 / +40.9)   +4,204.2 / +47.4 ps
+weight broadcast      +158.2 / +44.8 ps (+155.0 / +40.9)   +4,215.2 / +44.8 ps
 partial-force return  +385.0 / +16.4 ps (+400.3 / +15.8)   +4,442.0 / +16.4 ps
 grid load             +113.1 / +48.4 ps (+110.2 / +53.8)   +4,170.1 / +48.4 ps
 ====================  ===================================  ==========================
@@ -858,16 +858,16 @@ partition SLVT cells       22.0%                         same placement
 channels                   8.64 um and 8.10 um           top floorplan as configured
 partition utilization      55.2% placed, 56.3% routed    run T05 (repeats P04), floorplan check
 partition sign-off         SIGNOFF PASS, 29 checks       run P05 at commit de3f3bc (repeats P04)
-top setup at SS            +13.2 ps                      run R13, sign-off run
+top setup at SS            +13.2 ps                      run R14, sign-off run
 top hold                   +15.3 ps at FF                same run
 top IR drop                1.78% VDD, 1.46% VSS          same run
 top slew                   0 pins over 320 ps            same run (worst 300.6 ps at SS)
-top port skew              31.0 ps                       same run
-SLVT cells                 21.2% partition, 19.5% top    runs P04 and R13, project script
-flat timing                setup +7.8 ps, hold +12.9 ps  run R13, ``scripts/flat_timing.sh``, every
+top port skew              31.2 ps                       same run
+SLVT cells                 21.2% partition, 19.5% top    runs P04 and R14, project script
+flat timing                setup +7.8 ps, hold +12.9 ps  run R14, ``scripts/flat_timing.sh``, every
                                                          budget met
-clock window at SS         14.0 ps (limit 20 ps)         run R13, flat timing
-routed buses               23 breaches                   run R13, ``scripts/bus_plan.py`` (open)
+clock window at SS         17.6 ps (limit 20 ps)         run R14, flat timing
+routed buses               23 breaches                   run R14, ``scripts/bus_plan.py`` (open)
 =========================  ============================  =====================================================
 
 At RTL freeze the partition's routed utilization is 56.3% (section 2.1). The top is routed and

@@ -7,7 +7,9 @@ both levels' sign-off and the project's own checks. Its top has a new last step 
 stage (``flow/keokuk_fg/margin_flavour.tcl``, commit c3882f9), which brings the paths under
 12.8 ps of setup at SS or 15.4 ps of hold at FF back over those marks by flavour swaps. The
 targets lie 0.5 ps above the top's slacks in Release 1.1 (run R10: +12.3 and +14.9 ps), which run
-R12 had lost in the port window step. R13's top is the one signed off.
+R12 had lost in the port window step. Run R14 (``runs/r14_port_window_fast.rst``) then ran the
+flavour stage again in a copy of R13's build, with the port window moving only the late end, and
+R14's top is the one signed off.
 
 Steps
 =====

@@ -39,6 +39,7 @@ R10   both            55ef561    release, sign-off    +12.3      0          +14.
 R11   both            ce2968a    sign-off, window     +10.9      0          +14.8      0         0     5,869
 R12   keokuk_fg       ad0989e    flavour, sign-off    +8.4       0          +11.2      0         0     5,869
 R13   both            c3882f9    rebuild, sign-off    +13.2      0          +15.3      0         0     5,869
+R14   keokuk_fg       a6f43f5    flavour, sign-off    +13.2      0          +15.3      0         0     5,869
 ====  ==============  =========  ===================  =========  =========  =========  ========  ====  ==========
 
 Records: v01_mutant_survivors.rst, p01_partition_first_synthesis.rst, p02_partition_booth.rst, p03_partition_booth_slvt.rst,
@@ -47,8 +48,8 @@ t05_top_rebuilt.rst, t06_top_flow_fixes_eco.rst, t07_column_channel_layers.rst, 
 t09_top_stations_held.rst, t10_margin_layers.rst, t11_final_station_balanced_branch.rst,
 c01_flow_checks_supply.rst, r1_release_1_0.rst, r2_full_rebuild.rst, r3_full_rebuild.rst,
 r4_top_derate_channels.rst, r5_trunk_rebuild.rst, r6_port_budgets.rst (with the trial R7),
-r8_corridor_clock_trim.rst (with R9 and the trials of the corridor stage), r10_release_1_1.rst (with a probe of the global route on R8's build), r11_w1_scan_mend.rst (R11 and R12, with a run of the scan rule on commit ced4ec2), r13_margin_flavour.rst. Run P05 is recorded in the T11 record, and the
+r8_corridor_clock_trim.rst (with R9 and the trials of the corridor stage), r10_release_1_1.rst (with a probe of the global route on R8's build), r11_w1_scan_mend.rst (R11 and R12, with a run of the scan rule on commit ced4ec2), r13_margin_flavour.rst, r14_port_window_fast.rst. Run P05 is recorded in the T11 record, and the
 second and third ECO passes on T11 there too. R1 to R8 figures are those of the top; the partition
 repeated P05 in R1 to R3 and R5, R4 took R3's partition and R6 and R8 took R5's. R9 built the
 partition from RTL (SIGNOFF PASS, P05's figures) and was stopped in the top's first ECO pass; its
-routed top before the ECO is the same database as R6's. R10, Release 1.1, built both levels from RTL in an empty build, and every database of the top came out the same as R6's and R8's. Two trials of the ECO on R1's routed top are recorded with R2. R11 built the partition from RTL (P05's figures) and the top from synthesis after the W1 fix and the scan mend; its top missed the clock window in flat timing (22.5 ps). R12 ran R11's last ECO stage again with the port window step. R13 is one ``make signoff`` from an empty build at commit c3882f9 (started at 5730c19, whose partition inputs are the same), with the margin step in the flavour stage; its partition and its top through the corridor stage are R11's databases, and its top is the one signed off.
+routed top before the ECO is the same database as R6's. R10, Release 1.1, built both levels from RTL in an empty build, and every database of the top came out the same as R6's and R8's. Two trials of the ECO on R1's routed top are recorded with R2. R11 built the partition from RTL (P05's figures) and the top from synthesis after the W1 fix and the scan mend; its top missed the clock window in flat timing (22.5 ps). R12 ran R11's last ECO stage again with the port window step. R13 is one ``make signoff`` from an empty build at commit c3882f9 (started at 5730c19, whose partition inputs are the same), with the margin step in the flavour stage; its partition and its top through the corridor stage are R11's databases. R14 ran the top's flavour stage again in a copy of R13's build, with the port window moving only the late end, and its top is the one signed off.
