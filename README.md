@@ -93,7 +93,7 @@ Open, each with its figure from run R14:
   a column channel in the row channel, where the row channel's M4 is crowded east of the channel.
   A full global route with the crossings closed and the repeaters raised is the attempt that these
   figures support (`runs/r10_release_1_1.rst`).
-- The partitions' clock arrivals spread over 32.3 ps at FF (40.4 ps with the top's port
+- The partitions' clock arrivals spread over 32.3 ps at FF (41.8 ps with the top's port
   registers), which no target limits; every early budget holds.
 - Five port budget margins are smaller than Release 1.1's, each still met (Integration Notes,
   section 8): partial force early +9.3 ps (R10 +10.0), grid load early +23.1 ps (+24.8), `rst_n`
